@@ -1,0 +1,391 @@
+Hadar-IPSE plan
+===============
+
+Hadar-IPSE is the IPsec loop engine slice of the security gateway switch: ESP policy and SA lookup,
+AES-GCM descriptor issue, per-SA reorder and replay, and the tunnel header build. It is one flat
+ASAP7 block, ``ipse``, clocked at 1.2 GHz at SS 0.63 V 100 C, with about 50,000 cells and 18 SRAM
+macros. What the ports and registers do is in the Hadar-IPSE interface note; this plan gives how the
+block does it, its floorplan, clocking and budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contents
+   * - ``u_policy``
+     - ``ipse_policy``
+     - P0 input register and header store, hash, policy ways, compare and hit select (P0 to P3),
+       pass-1 entry and its pseudo-packet slot, policy table access
+   * - ``u_sa``
+     - ``ipse_sa``
+     - P4 to P7: bank requests, sequence forward, replay pre-check, descriptor build, tag request,
+       descriptor FIFO, flush descriptor, pass-1 hold
+   * - ``u_banks``
+     - ``ipse_banks``
+     - the 12 SA-indexed banks, their slot schedule, write buffers and read merge, the SRAM sweep
+   * - ``u_reorder``
+     - ``ipse_reorder``
+     - completion intake, tag free list and records, 32 ordering queues, completion buffer, head
+       select and pop, Q2 checks and updates, pass-2 forward register
+   * - ``u_outer``
+     - ``ipse_outer``
+     - Q3 header and checksum, pass-2 output FIFO, exception buffer, forwarding arbiter and ``fwd_``
+       register
+   * - ``u_csr``
+     - ``ipse_csr``
+     - AXI4-Lite slave on ``axi_clk``, core-side request holding, registers, counters, table
+       access routing
+   * - ``u_rst_core``, ``u_rst_axi``
+     - ``reset_sync``
+     - reset synchronizers
+   * - wrappers
+     - ``sram_sp_256x128``, ``sram_sp_256x64``, ``sram_1r1w_128x64``, ``clock_gate``
+     - the only places where kit macros and clock gate cells appear
+
+The policy way count is the parameter ``POLICY_WAYS`` of ``ipse`` (3 to 6). It is four in this
+revision; see Sizing.
+
+Phase and slots
+---------------
+
+A free-running phase bit, cleared by the core reset, marks each ``clk`` edge as even or odd. Every
+SA-indexed bank (context, sequence, counter) is single-ported and runs a two-cycle frame: an access
+that the bank samples on an even edge belongs to pass 1, one on an odd edge to pass 2. The policy
+ways are read by pass 1 on even edges, so table accesses to them use odd edges.
+
+Pass 1
+------
+
+A packet is accepted only at an even edge. Stages are single cycles; the edge that ends each stage
+is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ends on
+     - work
+   * - P0
+     - even (accept)
+     - ``rx_`` transfer into the header store entry of the packet's slot and the field register;
+       ``rx_ready`` is a flop
+   * - P1
+     - odd
+     - 104-bit key hashed to the 8-bit set
+   * - P2
+     - even
+     - every policy way samples the set
+   * - P3
+     - odd
+     - key compare, hit select, SA index, action; header check
+   * - P4
+     - even
+     - context and sequence banks sample the SA row in the pass-1 slot; the sequence read is
+       skipped on a forward hit
+   * - P5
+     - odd
+     - sequence forward (outbound) or inferred sequence number and pre-check (inbound); forward
+       register loads
+   * - P6
+     - even
+     - descriptor build, tag and record, sequence write into the buffer, exception decision
+   * - P7
+     - odd
+     - descriptor into the two-entry descriptor FIFO, whose head drives ``desc_``; or the
+       exception into the two-entry exception buffer
+
+Pass-1 latency is therefore 8 cycles.
+
+The header store has four entries of 576 bits, one for each packet in flight, written at P0 and read
+at P7 for an exception. Only the fields that the pipeline uses (key, byte 0, sequence low half and
+metadata) travel through the stage registers.
+
+**Sequence forward.** The forward register holds the SA index and the sequence word of the last
+packet that left P5. At P4 a packet whose SA equals the forward register's skips the sequence read.
+At P5 the word is the forward register's on a hit, else the bank's read data merged with the write
+buffers. For an outbound packet the new counter is that word's counter plus one; it goes back into
+the forward register at the end of P5. This loop (forward register, select, 64-bit increment,
+forward register) is a one-cycle path and is timed as one.
+
+**Pass-1 hold.** Pass 1 moves in frames of two edges (even, odd). The hold bit, a flop, is set at
+the odd edge that ends a frame when any of these is true after that edge: the descriptor FIFO is
+full, the exception buffer is full, no tag is free, or any pass-1 sequence write buffer is full.
+A held frame changes no pass-1 register, makes no pass-1 bank or policy access, and accepts no
+packet. Because a read and the stage that uses its data fall in one frame, no read data is lost.
+
+**Pseudo-packets.** A table access to the context or outbound sequence word enters at P0 in place
+of a packet, in a frame in which ``rx_ready`` is held low, and carries the SA index instead of a
+policy result. A context access reads the context at P4. A context write then stores the new word,
+with the generation advanced, at P6 in the pass-1 slot that a second skipped frame leaves free. A
+sequence access reads or writes through the forward register and the write buffer exactly as a
+packet does. At P6 a context write also marks stale every outstanding tag record of that SA.
+
+**Flush.** After the sweep the SA unit sends one flush descriptor and pass 1 accepts nothing until
+the reorder unit has taken the flush completion.
+
+Pass 2
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ends on
+     - work
+   * - Q0
+     - any (transfer)
+     - completion into the intake register; ``cpl_ready`` is a flop
+   * - pop
+     - even
+     - tag and epoch check, head match, round-robin head select; the pop register loads
+   * - Q1
+     - odd
+     - context, sequence and counter banks sample in the pass-2 slot; the completion buffer is read
+       for a queued completion
+   * - Q2
+     - even
+     - generation, valid and stale check, ICV status, authoritative replay check and window update,
+       counter increment; forward register loads; tag freed
+   * - Q3
+     - odd
+     - header and checksum; sequence and counter writes into the buffers
+   * - Q4
+     - even
+     - forwarding arbiter into the ``fwd_`` register
+
+A completion that is the head of its queue when it reaches the intake register, with no queued head
+ready, is popped straight from the intake register. Otherwise it is written to the completion buffer
+row of its tag and marked done. The pass-2 latency is 6 cycles when the intake edge is odd and 7 when
+it is even, which meets the budget of 7 exactly, so no stage may be added to this path.
+
+**Tags and records.** Tag index 0 to 127 comes from a free bitmap; the epoch bit flips at every core
+reset. The record of a tag holds the SA index, direction, extended-sequence-number bit, generation
+and a stale bit. The SA unit takes a tag at P6 and the tag is appended to queue ``SA[4:0]`` at once,
+which is descriptor order. A queue is a linked list of tags (head, tail and a next pointer for each
+tag).
+
+**Head select.** A queue is ready when its head is done. One ready head is popped at an even edge
+when pass 2 may pop. The search is round-robin from a pointer and prefers a queue whose bank
+(``SA[1:0]`` of its head) differs from the last pop's. When that preference skips a ready queue, the
+pointer stays on the first queue skipped, so it is served at the next pop. No ready queue waits more
+than two pops after every other queue has been passed once.
+
+**Pop gating.** A pop is made only when every write that it and the popped packets still in flight
+can make has room in the sequence and counter write buffers, and the pass-2 output FIFO has room for
+it and for every popped packet not yet in it. Pass 2 therefore never holds in mid-pipeline.
+
+**Q2 checks.** The forward register holds the SA index, the sequence word and the counter of the last
+packet that left Q2. A packet is ``SA_CHANGED`` when its record's generation differs from the
+context's, the context is not valid, or its record is stale. Then ``ICV_FAIL``, then ``REPLAY``.
+Only a normal packet moves the window and advances the counter.
+
+Unit connections
+----------------
+
+The names are those of ``ipse.sv``. "Even cycle" is a cycle that ends on an even edge
+(``slot_p1`` high). A registered signal comes straight from a flop. Every unit has ``clk``,
+``rst_n`` (synchronous, active low, from the retimed core reset) and ``test_enable`` (``scan_en``,
+for its clock gates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - signals
+     - from, to
+     - meaning
+   * - ``slot_p1``
+     - top, all
+     - registered; high in even cycles. Units may keep their own copy, reset the same way
+   * - ``p1_hold``
+     - sa, policy
+     - registered at odd edges; high for the whole frame (even cycle and odd cycle) that pass 1
+       holds
+   * - ``p3_*``
+     - policy, sa
+     - the P3 register, valid in the even cycle that follows its odd edge (the P4 cycle).
+       ``p3_pseudo`` marks a table access of table 1 or 2, with ``p3_sa`` its index; the access's
+       other fields are ``tbl_*``, which stay steady until its ``tbl_done``. ``p3_slot`` is the
+       header store entry. ``p3_header_ok`` is byte 0 equal to 0x45; ``p3_esp`` is protocol 50
+   * - ``bank_req``, ``bank_sa``, ``ctx_rd``, ``seq_rd``, ``ctx_wr``, ``ctx_wdata``
+     - sa, banks
+     - driven in an even cycle for the access that the banks sample at its even edge: a P4 read
+       or a P6 context write. At most one such access per even edge
+   * - ``p1_ctx_rdata``, ``p1_seq_rdata``
+     - banks, sa
+     - valid in the odd cycle after the sampling edge. The sequence word is already merged with
+       the write buffers as they stood at the sampling edge
+   * - ``p1_seq_wr*``
+     - sa, banks
+     - driven in an even cycle; the entry enters the pass-1 buffer of bank ``SA[1:0]`` at that
+       even edge (P6)
+   * - ``p1_seq_buf_full[3:0]``
+     - banks, sa
+     - registered; the pass-1 buffer of that bank holds two entries
+   * - ``p2_bank_req`` and the other ``p2_*`` requests
+     - reorder, banks
+     - driven in an odd cycle for an access sampled at its odd edge (Q1). Read data is valid in
+       the following even cycle, merged as for pass 1. ``p2_seq_wr*`` and ``p2_cnt_wr*`` are
+       driven in an odd cycle and enter the buffers at its odd edge (Q3)
+   * - ``p2_seq_buf_count``, ``p2_cnt_buf_count``
+     - banks, reorder
+     - registered occupancy of each bank's pass-2 buffers
+   * - ``sweep_active``, ``sweep_row``, ``sweep_done``
+     - banks, policy, sa, reorder
+     - registered. While ``sweep_active`` every unit writes zero to row ``sweep_row`` of each of
+       its SRAMs at the next edge; ``sweep_done`` rises after the last row and stays high until
+       the next core reset
+   * - ``tag_avail``, ``tag_next``, ``tag_epoch``
+     - reorder, sa
+     - registered: a tag is free, which one will be taken next, and the current epoch
+   * - ``tag_take``, ``tag_sa``, ``tag_dir``, ``tag_esn``, ``tag_gen``
+     - sa, reorder
+     - in an even cycle (P6): take ``tag_next`` at that edge, write its record and append it to
+       queue ``tag_sa[4:0]``
+   * - ``ctx_wr_mark``, ``ctx_wr_sa``
+     - sa, reorder
+     - in an even cycle (P6 of a context write): at that edge set the stale bit of every
+       outstanding record of that SA
+   * - ``flush_done``
+     - reorder, all
+     - registered; the flush completion of the current epoch has been taken
+   * - ``exc_push``, ``exc_slot``, ``exc_meta``
+     - sa, outer and policy
+     - in an odd cycle (P7): at its odd edge the exception buffer takes ``exc_meta`` and
+       ``exc_data``, the header store entry ``exc_slot`` that the policy unit reads out
+       combinationally
+   * - ``exc_count``
+     - outer, sa
+     - registered occupancy of the two-entry exception buffer
+   * - ``q2_*``
+     - reorder, outer
+     - the Q2 register, valid in the odd cycle after its even edge (the Q3 cycle).
+       ``q2_ctx`` is the context word; ``q2_reason`` is zero for a normal beat
+   * - ``p2_fifo_count``
+     - outer, reorder
+     - registered occupancy of the two-entry pass-2 output FIFO
+   * - ``tbl_start`` and ``tbl_*``
+     - csr, policy, sa, reorder
+     - ``tbl_start`` is a one-cycle pulse in the core domain for a checked access; the fields
+       stay steady until the owner's ``tbl_done`` pulse. Table 0 belongs to policy, 1 and 2 to
+       sa (through a pass-1 pseudo-packet that policy inserts), 3 and 4 to reorder.
+       ``tbl_rdata`` is valid with ``tbl_done``
+   * - ``cfg_ttl``, ``cfg_dscp``
+     - csr, outer
+     - registered configuration
+   * - ``ev_*``
+     - units, csr
+     - one-cycle event pulses for the counters. ``ev_fwd`` is every ``fwd_`` transfer, with
+       ``ev_fwd_reason`` its reason code and ``ev_fwd_normal`` set for a normal pass-2 beat
+
+Bank schedule and write buffers
+-------------------------------
+
+Each sequence bank has a pass-1 write buffer of two entries and a pass-2 write buffer of three
+entries; each counter bank has a pass-2 write buffer of two entries. Pass 1 writes at even edges (P6)
+and pass 2 at odd edges (Q3). A buffered write retires at any edge at which its bank has no read;
+when both buffers of a sequence bank hold entries, the older entry retires first. A read is merged
+with the newest entry of the same SA in its own pass's buffer, then the other's, then the bank.
+
+The pass-2 buffer has a third entry because a pass-2 pop must reserve room for its own write and the
+write of the popped packet ahead of it, and a single inbound tunnel keeps one entry waiting for the
+next odd slot.
+
+SRAM sweep
+----------
+
+After a core reset every SRAM row except the completion buffer's is written to zero, one row of
+every macro per cycle, in 256 cycles. The completion buffer needs no sweep because a row is only
+read after it is written.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is 0.833 ns in ``func`` and 10 ns in ``shift``. ``axi_clk`` enters on ``aclk``, the core
+clock divided by two outside the block with rising edges aligned at the boundary, so both clocks and
+their phase are defined at the boundary. The constraints relate the two clocks, and every crossing
+between them is a synchronous timed path. The two trees are balanced against each other.
+
+The CSR splits into an AXI4-Lite side on ``axi_clk`` and a core side on ``clk``. The AXI side holds
+one access at a time and hands its address, data and strobes to the core side with a toggle; the
+core side keeps them, performs the access and answers with a toggle. Because the core side is not
+reset by ``rst_axi_n``, an access taken before an AXI4-Lite reset runs to its end; the AXI side keeps
+its ready outputs low until the core side is idle and discards that response.
+
+Each reset goes through ``reset_sync``: two flops with asynchronous clear form the synchronizer and
+two plain flops retime it, so that assertion too is seen at a clock edge. Logic behind it uses
+synchronous resets, because ASAP7 has no scan flop with an asynchronous reset, and every ready
+output is gated by the retimed reset. The reset is seen two edges after the input falls and released
+four edges after it rises. The minimum low time of four cycles of the reset's clock covers the
+retiming and leaves one edge with the logic in reset. In test mode the internal resets follow the
+ports.
+
+Full scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Every clock gate's test enable
+is ``scan_en``. In ``shift`` both clock ports take the 100 MHz tester clock. A chain that crosses
+from one clock domain to the other has a lockup latch, and no chain ends on a synchronizer's first
+stage. The synchronizers' flops, which have an asynchronous clear, stay out of the chains.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box ``W`` wide and ``2W`` tall with its northeast quarter
+(``W/2`` by ``W``) removed, where the cipher cluster sits. The L's area is ``1.5 W^2``. Utilization
+is cells, taps and macros over that area, on the floorplan after scan-flop replacement, and is 52%.
+``W`` follows from the scan-replaced netlist by the floorplan script; it is about 192 um for four
+ways.
+
+The long side runs north to south because every macro is 84 um or less tall and 16.7 um wide with
+its pins on one vertical edge on M4. A box twice as wide as tall would give arms about 95 um tall
+that one column of macros would close.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - pins
+   * - upper arm, west
+     - input registers, header store, hash
+     - ``rx_`` on the upper arm's west face
+   * - upper arm, north
+     - CSR, policy ways in columns of at most two, pins facing the compare logic
+     - ``axi_`` and ``aclk`` on the north face
+   * - inner corner
+     - SA unit, descriptor builder, context and sequence banks around the corner
+     - ``desc_`` on the upper arm's east face
+   * - lower arm, east
+     - completion intake, completion buffer, ordering queues
+     - ``cpl_`` on the lower arm's north face
+   * - lower arm, south
+     - counter banks, outer header, exception buffer, forwarding arbiter
+     - ``fwd_`` on the south face
+
+``clk``, the resets and ``scan_`` go on the lower arm's west face. The 576-bit header crosses the
+upper arm over the policy ways on M5 to M7. Macros stay in R0 or MY and keep a channel wide enough
+for their pins.
+
+Signals use M1 to M7. The grid uses M1 and M2 rails and straps on M8 and M9, with via stacks between
+them and down to the macros' M4 supply pins. The IR-drop limit is 3% per rail with 3 mW on each SRAM.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - cells at synthesis
+     - 50,000, of which about 11,000 flops
+   * - macro area
+     - 20,225 um2: 12 of 1,404.5, 4 of 702.2, 2 of 280.9
+   * - SRAM read
+     - 218 ps clock to output, typical view, derated by 10%; 50 ps setup
+   * - SLVT
+     - at most 28% of cells
+
+Every SRAM figure rests on the kit's abstract, typical-only view and is an estimate.
