@@ -323,7 +323,7 @@ Tables
 ------
 
 The SA index is 10 bits. Bank ``SA[1:0]``, row ``SA[9:2]`` holds the SA in the context, sequence and
-counter tables. The policy table has ``POLICY_WAYS`` ways (four in this revision) of 256 sets.
+counter tables. The policy table has ``POLICY_WAYS`` ways (three in this revision) of 256 sets.
 
 .. list-table:: Policy word (128 bits)
    :header-rows: 1
@@ -421,9 +421,12 @@ updates of packets still in pass 2.
 Registers
 ---------
 
-Addresses are byte offsets. Every register is 32 bits. Reads and writes of an unmapped address
-return ``SLVERR`` and change nothing. A write with ``axi_wstrb`` all zero completes with ``OKAY``
-and changes nothing. Byte strobes apply to ``OUTER`` and ``TABLE_DATA``; any other write acts on the
+Addresses are byte offsets. Every register is 32 bits. Reads and writes of an unmapped address, or
+of an address whose low two bits are not zero, return ``SLVERR`` and change nothing. A write with
+``axi_wstrb`` all zero to a mapped address completes with ``OKAY`` and changes nothing, unless the
+core is not ready. Checks are taken in the order: unmapped address, core not ready (core state
+only), all-zero strobes, table command fields. Writes to ``ID`` and ``STATUS`` complete with
+``OKAY`` and change nothing. Byte strobes apply to ``OUTER`` and ``TABLE_DATA``; any other write acts on the
 whole word.
 
 .. list-table::
@@ -450,7 +453,7 @@ whole word.
    * - 0x010 to 0x01C
      - ``TABLE_DATA0`` to ``3``
      - RW
-     - staging word, ``TABLE_DATA0`` is bits [31:0]
+     - staging word, ``TABLE_DATA0`` is bits [31:0]; reset 0
    * - 0x020
      - ``TABLE_CMD``
      - WO
@@ -478,6 +481,7 @@ whole word.
      - beats sent with reason code ``n``
 
 RC counters are 32 bits, wrap, and are cleared by any write to them (the write's data is ignored).
+An event in the cycle of the clearing write is counted after the clear.
 Every register but ``ID`` and ``STATUS`` is core state.
 
 Table access

@@ -46,7 +46,7 @@ Units
      - ``sram_sp_256x128``, ``sram_sp_256x64``, ``sram_1r1w_128x64``, ``clock_gate``
      - the only places where kit macros and clock gate cells appear
 
-The policy way count is the parameter ``POLICY_WAYS`` of ``ipse`` (3 to 6). It is four in this
+The policy way count is the parameter ``POLICY_WAYS`` of ``ipse`` (3 to 6). It is three in this
 revision; see Sizing.
 
 Phase and slots
@@ -148,11 +148,12 @@ Pass 2
        for a queued completion
    * - Q2
      - even
-     - generation, valid and stale check, ICV status, authoritative replay check and window update,
-       counter increment; forward register loads; tag freed
+     - generation, valid and stale check, ICV status, authoritative replay check; forward register
+       loads the words read; tag freed
    * - Q3
      - odd
-     - header and checksum; sequence and counter writes into the buffers
+     - header and checksum; window shift and counter increment, written into the forward register
+       and the write buffers
    * - Q4
      - even
      - forwarding arbiter into the ``fwd_`` register
@@ -175,8 +176,12 @@ pointer stays on the first queue skipped, so it is served at the next pop. No re
 than two pops after every other queue has been passed once.
 
 **Pop gating.** A pop is made only when every write that it and the popped packets still in flight
-can make has room in the sequence and counter write buffers, and the pass-2 output FIFO has room for
-it and for every popped packet not yet in it. Pass 2 therefore never holds in mid-pipeline.
+can make has room in the sequence write buffers, and the outer unit has room for it and for every
+popped packet not yet there. ``p2_fifo_count`` counts the beats in the two-entry pass-2 FIFO and in
+the ``fwd_`` register, and a pop needs that count plus the packet in Q2 to be at most two; counting
+the FIFO alone held pass 2 to a third of the rate. Counter buffers need no check, because a counter
+write retires at the next even edge, which no reader uses. Pass 2 therefore never holds in
+mid-pipeline.
 
 **Q2 checks.** The forward register holds the SA index, the sequence word and the counter of the last
 packet that left Q2. A packet is ``SA_CHANGED`` when its record's generation differs from the
@@ -267,7 +272,7 @@ for its clock gates).
        ``q2_ctx`` is the context word; ``q2_reason`` is zero for a normal beat
    * - ``p2_fifo_count``
      - outer, reorder
-     - registered occupancy of the two-entry pass-2 output FIFO
+     - registered count of pass-2 beats in the two-entry output FIFO and the ``fwd_`` register
    * - ``tbl_start`` and ``tbl_*``
      - csr, policy, sa, reorder
      - ``tbl_start`` is a one-cycle pulse in the core domain for a checked access; the fields
@@ -286,10 +291,15 @@ Bank schedule and write buffers
 -------------------------------
 
 Each sequence bank has a pass-1 write buffer of two entries and a pass-2 write buffer of three
-entries; each counter bank has a pass-2 write buffer of two entries. Pass 1 writes at even edges (P6)
+entries. Each counter bank has a one-entry write register: a counter write taken at an odd edge
+always retires at the next even edge, which no reader uses, so a second entry could never fill and
+no counter read needs merging. Pass 1 writes at even edges (P6)
 and pass 2 at odd edges (Q3). A buffered write retires at any edge at which its bank has no read;
 when both buffers of a sequence bank hold entries, the older entry retires first. A read is merged
 with the newest entry of the same SA in its own pass's buffer, then the other's, then the bank.
+
+A write only takes an entry that was free before its edge. Pass-1 and pass-2 read data share
+one set of wires, valid in odd cycles for pass 1 and even cycles for pass 2.
 
 The pass-2 buffer has a third entry because a pass-2 pop must reserve room for its own write and the
 write of the popped packet ahead of it, and a single inbound tunnel keeps one entry waiting for the
@@ -335,8 +345,7 @@ Floorplan
 The outline is an L: a bounding box ``W`` wide and ``2W`` tall with its northeast quarter
 (``W/2`` by ``W``) removed, where the cipher cluster sits. The L's area is ``1.5 W^2``. Utilization
 is cells, taps and macros over that area, on the floorplan after scan-flop replacement, and is 52%.
-``W`` follows from the scan-replaced netlist by the floorplan script; it is about 192 um for four
-ways.
+``W`` follows from the scan-replaced netlist by the floorplan script; the runs record gives it.
 
 The long side runs north to south because every macro is 84 um or less tall and 16.7 um wide with
 its pins on one vertical edge on M4. A box twice as wide as tall would give arms about 95 um tall
@@ -371,6 +380,48 @@ for their pins.
 Signals use M1 to M7. The grid uses M1 and M2 rails and straps on M8 and M9, with via stacks between
 them and down to the macros' M4 supply pins. The IR-drop limit is 3% per rail with 3 mW on each SRAM.
 
+Sizing
+------
+
+The first synthesis of the full RTL (Yosys, SS, LVT, before scan) gave these cell counts. Three ways
+came nearest the planned 50,000 cells, so ``POLICY_WAYS`` is 3 and the block has 17 macros. The
+count stays about 16% above the plan at either way count, because the tag records and ordering
+queues of the reorder unit (about 4,300 flops) and the write buffers of the banks take more than the
+plan allowed, and because every flop maps to the QN-only ``DFFHQNx1`` with an inverter beside it.
+The planned size is therefore corrected to 58,000 cells; no function was cut and nothing was added
+to reach a count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, 4 ways
+     - cells, 3 ways
+   * - ``u_reorder``
+     - 21,853
+     - 21,845
+   * - ``u_banks``
+     - 13,618
+     - 13,618
+   * - ``u_policy``
+     - 7,500
+     - 7,029
+   * - ``u_outer``
+     - 6,225
+     - 6,223
+   * - ``u_csr``
+     - 4,877
+     - 4,695
+   * - ``u_sa``
+     - 4,550
+     - 4,526
+   * - total
+     - 58,665
+     - 57,978
+
+Cell counts include the macros and about 13,200 inverters and buffers; 13,700 of the cells are
+flops. The figures come from the trial synthesis recorded in the runs table.
+
 Budgets
 -------
 
@@ -380,9 +431,9 @@ Budgets
    * - item
      - plan
    * - cells at synthesis
-     - 50,000, of which about 11,000 flops
+     - 58,000 (planned 50,000 before the first synthesis), of which about 13,700 flops
    * - macro area
-     - 20,225 um2: 12 of 1,404.5, 4 of 702.2, 2 of 280.9
+     - 18,820 um2: 11 of 1,404.5, 4 of 702.2, 2 of 280.9
    * - SRAM read
      - 218 ps clock to output, typical view, derated by 10%; 50 ps setup
    * - SLVT

@@ -1,6 +1,6 @@
 // Hadar-IPSE top level: IPsec loop engine slice.
 module ipse #(
-  parameter int POLICY_WAYS = 4
+  parameter int POLICY_WAYS = 3
 ) (
   input  logic         clk,
   input  logic         aclk,

@@ -1,0 +1,900 @@
+// Pass-2 reorder unit: completion intake, tag records, ordering queues, replay check and counter update.
+module ipse_reorder (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            test_enable,
+  input  logic            slot_p1,
+  input  logic            sweep_done,
+
+  // COMPLETIONS
+  input  logic            cpl_valid,
+  output logic            cpl_ready,
+  input  logic [127:0]    cpl_data,
+  output logic            flush_done,
+
+  // TAGS
+  output logic            tag_avail,
+  output logic [6:0]      tag_next,
+  output logic            tag_epoch,
+  input  logic            tag_take,
+  input  logic [9:0]      tag_sa,
+  input  logic            tag_dir,
+  input  logic            tag_esn,
+  input  logic [1:0]      tag_gen,
+  input  logic            ctx_wr_mark,
+  input  logic [9:0]      ctx_wr_sa,
+
+  // TABLE ACCESS
+  input  logic            tbl_start,
+  input  logic [2:0]      tbl_table,
+  input  logic [9:0]      tbl_index,
+  input  logic            tbl_write,
+  input  logic [127:0]    tbl_wdata,
+  output logic            tbl_done,
+  output logic [127:0]    tbl_rdata,
+
+  // BANKS
+  output logic            bank_req,
+  output logic [9:0]      bank_sa,
+  output logic            ctx_rd,
+  output logic            seq_rd,
+  output logic            cnt_rd,
+  input  logic [127:0]    ctx_rdata,
+  input  logic [127:0]    seq_rdata,
+  input  logic [63:0]     cnt_rdata,
+  output logic            seq_wr,
+  output logic [9:0]      seq_wr_sa,
+  output logic [127:0]    seq_wr_data,
+  output logic            cnt_wr,
+  output logic [9:0]      cnt_wr_sa,
+  output logic [63:0]     cnt_wr_data,
+  input  logic [3:0][1:0] seq_buf_count,
+  input  logic [3:0][1:0] cnt_buf_count,
+
+  // OUTER HEADER
+  output logic            q2_valid,
+  output logic [3:0]      q2_reason,
+  output logic            q2_dir,
+  output logic [9:0]      q2_sa,
+  output logic [127:0]    q2_ctx,
+  output logic [63:0]     q2_seq,
+  output logic [15:0]     q2_length,
+  output logic [23:0]     q2_handle,
+  input  logic [1:0]      p2_fifo_count,
+
+  output logic            ev_cpl_dropped
+);
+
+  localparam int TAGS = 128;
+  localparam int QUEUES = 32;
+
+  localparam logic [3:0] REASON_NONE = 4'd0;
+  localparam logic [3:0] REASON_ICV_FAIL = 4'd6;
+  localparam logic [3:0] REASON_REPLAY = 4'd7;
+  localparam logic [3:0] REASON_SA_CHANGED = 4'd8;
+
+  // FUNCTIONS
+  // Lowest set bit through a prefix OR in log steps, not a priority chain
+  function automatic logic [QUEUES-1:0] lowest_queue(input logic [QUEUES-1:0] bits);
+    logic [QUEUES-1:0] below;
+    below = {bits[QUEUES-2:0], 1'b0};
+    below = below | {below[QUEUES-2:0], 1'b0};
+    below = below | {below[QUEUES-3:0], 2'b0};
+    below = below | {below[QUEUES-5:0], 4'b0};
+    below = below | {below[QUEUES-9:0], 8'b0};
+    below = below | {below[QUEUES-17:0], 16'b0};
+    return bits & ~below;
+  endfunction
+
+  // First set bit at or above the pointer, else the first set bit
+  function automatic logic [QUEUES-1:0] round_robin(input logic [QUEUES-1:0] bits,
+                                                     input logic [QUEUES-1:0] from_ptr);
+    logic [QUEUES-1:0] upper;
+    upper = bits & from_ptr;
+    if (|upper) begin
+      return lowest_queue(upper);
+    end
+    return lowest_queue(bits);
+  endfunction
+
+  function automatic logic [4:0] queue_index(input logic [QUEUES-1:0] onehot);
+    logic [4:0] index;
+    index = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      index = index | ({5{onehot[q]}} & 5'(q));
+    end
+    return index;
+  endfunction
+
+  // Lowest set bit of 128 as an index: the first busy group of eight, then
+  // the first bit inside it
+  function automatic logic [6:0] lowest_free(input logic [TAGS-1:0] bits);
+    logic [15:0] group_any;
+    logic [2:0]  group_low [16];
+    logic [3:0]  group;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |bits[g*8 +: 8];
+      group_low[g] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (bits[g*8 + i]) begin
+          group_low[g] = 3'(i);
+        end
+      end
+    end
+    group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 4'(g);
+      end
+    end
+    return {group, group_low[group]};
+  endfunction
+
+  // High equals low plus one, tested without a carry chain: the two differ
+  // in a run of low-order bits in which low holds a zero under its ones.
+  function automatic logic is_successor(input logic [57:0] high, input logic [57:0] low);
+    logic [58:0] diff;
+    diff = {1'b0, high ^ low};
+    return diff[0] & (&(diff[57:0] | ~diff[58:1])) & (&(~diff[57:0] | ~(low ^ diff[58:1])));
+  endfunction
+
+  // RECORDS AND QUEUES
+  logic [9:0]        rec_sa [TAGS];
+  logic              rec_dir [TAGS];
+  logic [1:0]        rec_gen [TAGS];
+  logic [6:0]        next_tag [TAGS];
+  logic [TAGS-1:0]   rec_done;                 // written at tag take
+  logic [TAGS-1:0]   rec_stale;                // written at tag take
+  logic [TAGS-1:0]   tag_free;
+  logic [7:0]        free_count;
+
+  logic [6:0]        q_head [QUEUES];
+  logic [4:0]        q_head_sa [QUEUES];       // SA[9:5] of the head
+  logic [QUEUES-1:0] q_head_dir;
+  logic [6:0]        q_tail [QUEUES];
+  logic [QUEUES-1:0] q_busy;
+  logic [QUEUES-1:0] q_ready;
+
+  // STAGE REGISTERS
+  logic              pop_valid;
+  logic              pop_pseudo;
+  logic              pop_inbound;              // packet direction, or table 3
+  logic [6:0]        pop_tag;
+  logic [9:0]        pop_sa;
+
+  logic              q1_valid;
+  logic              q1_pseudo;
+  logic              q1_inbound;
+  logic [6:0]        q1_tag;
+  logic [9:0]        q1_sa;
+  logic [1:0]        q1_gen;
+  logic              q1_stale;
+  logic              q1_seq_hit;
+  logic              q1_cnt_hit;
+  logic [3:0]        q1_seq_bank;              // bank that Q1 may write at its Q3
+  logic              q1_beat;
+
+  logic              fwd_seq_ok;
+  logic              fwd_cnt_ok;
+  logic [9:0]        fwd_sa;
+  logic [127:0]      fwd_seq;
+  logic [63:0]       fwd_cnt;
+
+  logic              q2_seq_wr;
+  logic              q2_cnt_wr;
+  logic              q2_tbl_done;
+
+  // INTAKE
+  logic              cpl_ready_q;
+  logic              cpl_take;
+  logic              intake_clk;
+  logic              intake_valid;
+  logic [7:0]        intake_tag;
+  logic              intake_flush;
+  logic              intake_icv;
+  logic [63:0]       intake_seq;
+  logic [15:0]       intake_length;
+  logic [23:0]       intake_handle;
+
+  assign cpl_ready = cpl_ready_q & rst_n;
+  assign cpl_take = cpl_valid & cpl_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_ready_q <= 1'b0;
+      intake_valid <= 1'b0;
+    end else begin
+      cpl_ready_q <= sweep_done;
+      intake_valid <= cpl_take;
+    end
+  end
+
+  clock_gate u_intake_gate (
+    .clk         (clk),
+    .enable      (cpl_take),
+    .test_enable (test_enable),
+    .gated_clk   (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    intake_tag <= cpl_data[127:120];
+    intake_flush <= cpl_data[119];
+    intake_icv <= cpl_data[118];
+    intake_seq <= cpl_data[103:40];
+    intake_length <= cpl_data[39:24];
+    intake_handle <= cpl_data[23:0];
+  end
+
+  // EPOCH
+  // The epoch flop has no reset, so it remembers the last epoch across a
+  // core reset; it flips in the first cycle after every reset. The if form
+  // also gives a known epoch after the first reset in four-state simulation.
+  logic epoch_flip;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_flip <= 1'b1;
+    end else begin
+      epoch_flip <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && epoch_flip) begin
+      if (tag_epoch) begin
+        tag_epoch <= 1'b0;
+      end else begin
+        tag_epoch <= 1'b1;
+      end
+    end
+  end
+
+  // INTAKE CHECKS
+  logic [6:0]        intake_index;
+  logic              epoch_match;
+  logic              flush_take;
+  logic              accept;
+  logic              drop;
+
+  // Before the flush completion no tag is outstanding, since pass 1 takes
+  // none until flush_done, so every earlier completion fails the free check.
+  assign intake_index = intake_tag[6:0];
+  assign epoch_match = intake_tag[7] == tag_epoch;
+  assign flush_take = intake_valid & intake_flush & epoch_match & !flush_done;
+  assign accept = intake_valid & !intake_flush & epoch_match
+                & !tag_free[intake_index] & !rec_done[intake_index];
+  assign drop = intake_valid & !accept & !flush_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_done <= 1'b0;
+      ev_cpl_dropped <= 1'b0;
+    end else begin
+      flush_done <= flush_done | flush_take;
+      ev_cpl_dropped <= drop;
+    end
+  end
+
+  // A tag is the head of its own queue exactly when it heads any busy queue
+  logic [QUEUES-1:0] head_match;
+  logic [4:0]        intake_queue;
+  logic [4:0]        intake_sa_high;
+  logic              intake_dir;
+  logic              intake_first;
+
+  always_comb begin
+    intake_sa_high = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      head_match[q] = q_busy[q] & (q_head[q] == intake_index);
+      intake_sa_high = intake_sa_high | ({5{head_match[q]}} & q_head_sa[q]);
+    end
+  end
+
+  assign intake_queue = queue_index(head_match);
+  assign intake_dir = |(head_match & q_head_dir);
+  assign intake_first = accept & (|head_match);
+
+  // COMPLETION BUFFER
+  // Every accepted completion is written at its tag's row and read at Q1
+  logic              buf_read;
+  logic [63:0]       buf_seq;
+  logic [63:0]       buf_info;
+
+  assign buf_read = pop_valid & !pop_pseudo;
+
+  sram_1r1w_128x64 u_cpl_seq (
+    .clk   (clk),
+    .ren   (buf_read),
+    .raddr (pop_tag),
+    .rdata (buf_seq),
+    .wen   (accept),
+    .waddr (intake_index),
+    .wdata (intake_seq)
+  );
+
+  sram_1r1w_128x64 u_cpl_info (
+    .clk   (clk),
+    .ren   (buf_read),
+    .raddr (pop_tag),
+    .rdata (buf_info),
+    .wen   (accept),
+    .waddr (intake_index),
+    .wdata ({intake_icv, 23'd0, intake_length, intake_handle})
+  );
+
+  // BUFFER ROOM
+  // A pop needs room for its own write and for that of the packet now in
+  // Q2, on top of the registered occupancy. The counter buffers need no
+  // check: a counter bank has no pass-1 access, so every even edge retires
+  // an entry, and pass 2 adds at most one per frame.
+  logic [3:0]        seq_room;
+  logic              fifo_room;
+
+  for (genvar b = 0; b < 4; b++) begin : g_room
+    assign seq_room[b] = !(seq_buf_count[b][1] & (seq_buf_count[b][0] | q1_seq_bank[b]));
+  end
+
+  assign fifo_room = !(p2_fifo_count[1] & (p2_fifo_count[0] | q1_beat));
+
+  // HEAD SELECT
+  logic [4:0]        rr_ptr;
+  logic [1:0]        last_bank;
+  logic [QUEUES-1:0] ready_ok;
+  logic [QUEUES-1:0] from_ptr;
+  logic [QUEUES-1:0] other_bank;
+  logic [QUEUES-1:0] prefer;
+  logic [QUEUES-1:0] first_any;
+  logic [QUEUES-1:0] first_pref;
+  logic [QUEUES-1:0] win;
+  logic              ready_any;
+  logic              skip;
+  logic [4:0]        win_queue;
+  logic [6:0]        win_tag;
+  logic [4:0]        win_sa_high;
+  logic              win_dir;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      ready_ok[q] = q_ready[q] & (seq_room[q % 4] | !q_head_dir[q]);
+      from_ptr[q] = 5'(q) >= rr_ptr;
+      other_bank[q] = 2'(q) != last_bank;
+    end
+  end
+
+  assign prefer = ready_ok & other_bank;
+  assign first_any = round_robin(ready_ok, from_ptr);
+  assign first_pref = round_robin(prefer, from_ptr);
+  assign win = (|prefer) ? first_pref : first_any;
+  assign ready_any = |ready_ok;
+  assign skip = (|prefer) & (|(first_any & ~other_bank));
+  assign win_queue = queue_index(win);
+  assign win_dir = |(win & q_head_dir);
+
+  always_comb begin
+    win_tag = '0;
+    win_sa_high = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      win_tag = win_tag | ({7{win[q]}} & q_head[q]);
+      win_sa_high = win_sa_high | ({5{win[q]}} & q_head_sa[q]);
+    end
+  end
+
+  // POP
+  // At even edges only. A table access replaces one pop; a completion in
+  // the intake register is popped at once when it heads its queue and no
+  // queued head is ready.
+  logic              tbl_pending;
+  logic [1:0]        tbl_bank;
+  logic              tbl_seq_write;
+  logic              intake_room;
+  logic              pop_table;
+  logic              pop_queue;
+  logic              pop_intake;
+  logic              pop;
+  logic              pop_clk;
+
+  assign tbl_bank = tbl_index[1:0];
+  assign tbl_seq_write = (tbl_table == 3'd3) & tbl_write;
+  assign intake_room = seq_room[intake_queue[1:0]] | !intake_dir;
+  assign pop_table = slot_p1 & tbl_pending & (seq_room[tbl_bank] | !tbl_seq_write);
+  assign pop_queue = slot_p1 & !pop_table & fifo_room & ready_any;
+  assign pop_intake = slot_p1 & !pop_table & fifo_room & !ready_any & intake_first & intake_room;
+  assign pop = pop_table | pop_queue | pop_intake;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_pending <= 1'b0;
+      pop_valid <= 1'b0;
+      rr_ptr <= '0;
+      last_bank <= '0;
+    end else begin
+      tbl_pending <= (tbl_pending & !pop_table) | (tbl_start & ((tbl_table == 3'd3) | (tbl_table == 3'd4)));
+      pop_valid <= pop;
+      if (pop_queue) begin
+        rr_ptr <= skip ? queue_index(first_any) : win_queue + 5'd1;
+      end
+      if (pop_table) begin
+        last_bank <= tbl_bank;
+      end else if (pop_queue) begin
+        last_bank <= win_queue[1:0];
+      end else if (pop_intake) begin
+        last_bank <= intake_queue[1:0];
+      end
+    end
+  end
+
+  clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gated_clk   (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk) begin
+    pop_pseudo <= pop_table;
+    pop_tag <= pop_queue ? win_tag : intake_index;
+    if (pop_table) begin
+      pop_sa <= tbl_index;
+      pop_inbound <= tbl_table == 3'd3;
+    end else if (pop_queue) begin
+      pop_sa <= {win_sa_high, win_queue};
+      pop_inbound <= win_dir;
+    end else begin
+      pop_sa <= {intake_sa_high, intake_queue};
+      pop_inbound <= intake_dir;
+    end
+  end
+
+  // QUEUE UPDATE
+  // The popped queue moves to its next head at the odd edge after the pop;
+  // appends (even edges) and these advances (odd edges) never meet.
+  logic [4:0]        append_queue;
+  logic              append_empty;
+  logic [6:0]        append_tail;
+  logic              advance;
+  logic [4:0]        advance_queue;
+  logic [6:0]        advance_tag;
+  logic              advance_last;
+  logic              advance_ready;
+  logic [6:0]        head_tag_in;
+  logic [4:0]        head_sa_in;
+  logic              head_dir_in;
+  logic [QUEUES-1:0] head_load;
+  logic [QUEUES-1:0] tail_load;
+  logic [QUEUES-1:0] q_busy_next;
+  logic [QUEUES-1:0] q_ready_next;
+
+  assign append_queue = tag_sa[4:0];
+  assign append_empty = !q_busy[append_queue];
+  assign append_tail = q_tail[append_queue];
+
+  assign advance = pop_valid & !pop_pseudo;
+  assign advance_queue = pop_sa[4:0];
+  assign advance_tag = next_tag[pop_tag];
+  assign advance_last = q_tail[advance_queue] == pop_tag;
+  assign advance_ready = rec_done[advance_tag] | (accept & (intake_index == advance_tag));
+
+  assign head_tag_in = advance ? advance_tag : tag_next;
+  assign head_sa_in = advance ? rec_sa[advance_tag][9:5] : tag_sa[9:5];
+  assign head_dir_in = advance ? rec_dir[advance_tag] : tag_dir;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      head_load[q] = (advance & !advance_last & (advance_queue == 5'(q)))
+                   | (tag_take & append_empty & (append_queue == 5'(q)));
+      tail_load[q] = tag_take & (append_queue == 5'(q));
+      q_busy_next[q] = q_busy[q];
+      q_ready_next[q] = q_ready[q];
+      if (tail_load[q]) begin
+        q_busy_next[q] = 1'b1;
+      end else if (advance & advance_last & (advance_queue == 5'(q))) begin
+        q_busy_next[q] = 1'b0;
+      end
+      if (tag_take & append_empty & (append_queue == 5'(q))) begin
+        q_ready_next[q] = 1'b0;
+      end else if (pop_queue & win[q]) begin
+        q_ready_next[q] = 1'b0;
+      end else if (advance & !advance_last & (advance_queue == 5'(q))) begin
+        q_ready_next[q] = advance_ready;
+      end else if (accept & head_match[q] & !pop_intake) begin
+        q_ready_next[q] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_busy <= '0;
+      q_ready <= '0;
+    end else begin
+      q_busy <= q_busy_next;
+      q_ready <= q_ready_next;
+    end
+  end
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+    logic       head_clk;
+    logic       tail_clk;
+    logic [6:0] head;
+    logic [4:0] head_sa;
+    logic       head_dir;
+    logic [6:0] tail;
+
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load[q]),
+      .test_enable (test_enable),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head <= head_tag_in;
+      head_sa <= head_sa_in;
+      head_dir <= head_dir_in;
+    end
+
+    clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (tail_load[q]),
+      .test_enable (test_enable),
+      .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail <= tag_next;
+    end
+
+    assign q_head[q] = head;
+    assign q_head_sa[q] = head_sa;
+    assign q_head_dir[q] = head_dir;
+    assign q_tail[q] = tail;
+  end
+
+  // TAG RECORDS
+  logic [TAGS-1:0]   take_hit;
+  logic [TAGS-1:0]   link_hit;
+  logic [TAGS-1:0]   done_hit;
+  logic [TAGS-1:0]   stale_hit;
+  logic [TAGS-1:0]   release_hit;
+  logic              tag_release;
+
+  assign tag_release = q1_valid & !q1_pseudo;
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      take_hit[t] = tag_take & (tag_next == 7'(t));
+      link_hit[t] = tag_take & !append_empty & (append_tail == 7'(t));
+      done_hit[t] = accept & (intake_index == 7'(t));
+      stale_hit[t] = ctx_wr_mark & (rec_sa[t] == ctx_wr_sa);
+      release_hit[t] = tag_release & (q1_tag == 7'(t));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rec_done <= (rec_done | done_hit) & ~take_hit;
+    rec_stale <= (rec_stale | stale_hit) & ~take_hit;
+  end
+
+  // Takes and releases fall on even edges, so tag_next is found at the odd
+  // edge from a settled bitmap and is exact in the even cycle that may take
+  // it. tag_avail follows a count of free tags and is exact in every cycle.
+  logic [7:0] free_count_next;
+
+  assign free_count_next = free_count - {7'd0, tag_take} + {7'd0, tag_release};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_free <= '1;
+      free_count <= 8'd128;
+      tag_avail <= 1'b1;
+      tag_next <= '0;
+    end else begin
+      tag_free <= (tag_free & ~take_hit) | release_hit;
+      free_count <= free_count_next;
+      tag_avail <= free_count_next != 8'd0;
+      if (!slot_p1) begin
+        tag_next <= lowest_free(tag_free);
+      end
+    end
+  end
+
+  for (genvar t = 0; t < TAGS; t++) begin : g_tag
+    logic       record_clk;
+    logic       link_clk;
+    logic [9:0] sa;
+    logic       dir;
+    logic [1:0] gen;
+    logic [6:0] link;
+
+    clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (take_hit[t]),
+      .test_enable (test_enable),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      sa <= tag_sa;
+      dir <= tag_dir;
+      gen <= tag_gen;
+    end
+
+    clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (link_hit[t]),
+      .test_enable (test_enable),
+      .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      link <= tag_next;
+    end
+
+    assign rec_sa[t] = sa;
+    assign rec_dir[t] = dir;
+    assign rec_gen[t] = gen;
+    assign next_tag[t] = link;
+  end
+
+  // Q1
+  // Bank reads in the pass-2 slot; the forward register stands in for the
+  // sequence or counter word when it already holds this SA's.
+  logic              sa_hit;
+  logic              seq_hit;
+  logic              cnt_hit;
+  logic              need_seq;
+  logic              need_cnt;
+  logic              write_only;
+  logic              seq_may_write;
+  logic              q1_clk;
+
+  assign sa_hit = pop_sa == fwd_sa;
+  assign seq_hit = sa_hit & fwd_seq_ok;
+  assign cnt_hit = sa_hit & fwd_cnt_ok;
+  assign need_seq = pop_inbound;
+  assign need_cnt = !pop_pseudo | !pop_inbound;
+  assign write_only = pop_pseudo & tbl_write;
+  assign seq_may_write = need_seq & (!pop_pseudo | tbl_write);
+
+  assign bank_sa = pop_sa;
+  assign ctx_rd = pop_valid & !pop_pseudo;
+  assign seq_rd = pop_valid & need_seq & !seq_hit & !write_only;
+  assign cnt_rd = pop_valid & need_cnt & !cnt_hit & !write_only;
+  assign bank_req = ctx_rd | seq_rd | cnt_rd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q1_valid <= 1'b0;
+      q1_seq_bank <= '0;
+      q1_beat <= 1'b0;
+    end else begin
+      q1_valid <= pop_valid;
+      q1_seq_bank <= {4{pop_valid & seq_may_write}} & (4'b0001 << pop_sa[1:0]);
+      q1_beat <= pop_valid & !pop_pseudo;
+    end
+  end
+
+  clock_gate u_q1_gate (
+    .clk         (clk),
+    .enable      (pop_valid),
+    .test_enable (test_enable),
+    .gated_clk   (q1_clk)
+  );
+
+  always_ff @(posedge q1_clk) begin
+    q1_pseudo <= pop_pseudo;
+    q1_inbound <= pop_inbound;
+    q1_tag <= pop_tag;
+    q1_sa <= pop_sa;
+    q1_gen <= rec_gen[pop_tag];
+    q1_stale <= rec_stale[pop_tag];
+    q1_seq_hit <= seq_hit;
+    q1_cnt_hit <= cnt_hit;
+  end
+
+  // Q2 CHECKS
+  logic [127:0]      ctx_word;
+  logic [127:0]      seq_word;
+  logic [63:0]       cnt_word;
+  logic [63:0]       cpl_seq;
+  logic              cpl_icv;
+  logic              sa_changed;
+  logic              icv_fail;
+  logic              replay;
+  logic              normal;
+  logic [3:0]        reason;
+
+  assign ctx_word = ctx_rdata;
+  assign seq_word = q1_seq_hit ? fwd_seq : seq_rdata;
+  assign cnt_word = q1_cnt_hit ? fwd_cnt : cnt_rdata;
+  assign cpl_seq = buf_seq;
+  assign cpl_icv = buf_info[63];
+
+  assign sa_changed = (ctx_word[12:11] != q1_gen) | !ctx_word[15] | q1_stale;
+  assign icv_fail = !cpl_icv;
+
+  // REPLAY WINDOW
+  // Split at bit 6: the 58-bit upper parts need only equality and successor
+  // tests and the 6-bit lower parts give the bit offset, so no 64-bit
+  // subtract sits in front of the bitmap lookup.
+  logic [63:0]       win_top;
+  logic [63:0]       win_map;
+  logic              upper_same;
+  logic              upper_above;
+  logic              upper_below;
+  logic              lower_above;
+  logic              lower_below;
+  logic              ahead;
+  logic              ahead_near;
+  logic              behind_near;
+  logic [5:0]        offset;
+  logic [5:0]        shift;
+  logic              seen;
+  logic              fresh;
+
+  assign win_top = seq_word[127:64];
+  assign win_map = seq_word[63:0];
+  assign upper_same = cpl_seq[63:6] == win_top[63:6];
+  assign upper_above = is_successor(cpl_seq[63:6], win_top[63:6]);
+  assign upper_below = is_successor(win_top[63:6], cpl_seq[63:6]);
+  assign lower_above = cpl_seq[5:0] > win_top[5:0];
+  assign lower_below = cpl_seq[5:0] < win_top[5:0];
+  assign ahead = cpl_seq > win_top;
+  assign ahead_near = (upper_same & lower_above) | (upper_above & lower_below);
+  assign behind_near = (upper_same & !lower_above) | (upper_below & lower_above);
+  assign offset = win_top[5:0] - cpl_seq[5:0];
+  assign shift = cpl_seq[5:0] - win_top[5:0];
+  assign seen = win_map[offset];
+  assign fresh = ahead | (behind_near & !seen);
+
+  assign replay = q1_inbound & !fresh;
+  assign normal = !sa_changed & !icv_fail & !replay;
+
+  always_comb begin
+    if (sa_changed) begin
+      reason = REASON_SA_CHANGED;
+    end else if (icv_fail) begin
+      reason = REASON_ICV_FAIL;
+    end else if (replay) begin
+      reason = REASON_REPLAY;
+    end else begin
+      reason = REASON_NONE;
+    end
+  end
+
+  // FORWARD REGISTER
+  // Each word has its own valid bit, since outbound packets never read the
+  // sequence word and a table access touches one word only. Q2 loads the
+  // words as read. The window shift and counter increment of a normal packet
+  // run from here in Q3 and are written back at the odd edge, to keep them
+  // off the Q2 path; the next pop is two cycles later, so its Q2 sees them.
+  logic              q1_need_seq;
+  logic              q1_need_cnt;
+  logic [63:0]       tbl_count;
+  logic [127:0]      seq_read;
+  logic [63:0]       cnt_read;
+  logic              q2_ahead;
+  logic              q2_ahead_near;
+  logic [5:0]        q2_shift;
+  logic [5:0]        q2_offset;
+  logic              q2_window;
+  logic              q2_count;
+  logic [63:0]       map_ahead;
+  logic [63:0]       map_behind;
+  logic [127:0]      window_update;
+  logic [127:0]      seq_update;
+  logic [63:0]       cnt_update;
+  logic              fwd_sa_clk;
+  logic              fwd_seq_clk;
+  logic              fwd_cnt_clk;
+
+  assign q1_need_seq = q1_inbound;
+  assign q1_need_cnt = !q1_pseudo | !q1_inbound;
+  assign tbl_count = tbl_wdata[63:0];
+  assign seq_read = (q1_pseudo & tbl_write) ? tbl_wdata : seq_word;
+  assign cnt_read = (q1_pseudo & tbl_write) ? tbl_count : cnt_word;
+
+  // Q3 updates from the forward register
+  assign map_ahead = q2_ahead_near ? ((fwd_seq[63:0] << q2_shift) | 64'd1) : 64'd1;
+  assign map_behind = fwd_seq[63:0] | (64'd1 << q2_offset);
+  assign window_update = q2_ahead ? {q2_seq, map_ahead} : {fwd_seq[127:64], map_behind};
+  assign seq_update = q2_window ? window_update : fwd_seq;
+  assign cnt_update = fwd_cnt + {63'd0, q2_count};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fwd_seq_ok <= 1'b0;
+      fwd_cnt_ok <= 1'b0;
+    end else if (q1_valid) begin
+      fwd_seq_ok <= q1_need_seq | q1_seq_hit;
+      fwd_cnt_ok <= q1_need_cnt | q1_cnt_hit;
+    end
+  end
+
+  clock_gate u_fwd_sa_gate (
+    .clk         (clk),
+    .enable      (q1_valid),
+    .test_enable (test_enable),
+    .gated_clk   (fwd_sa_clk)
+  );
+
+  always_ff @(posedge fwd_sa_clk) begin
+    fwd_sa <= q1_sa;
+  end
+
+  clock_gate u_fwd_seq_gate (
+    .clk         (clk),
+    .enable      ((q1_valid & q1_need_seq) | q2_window),
+    .test_enable (test_enable),
+    .gated_clk   (fwd_seq_clk)
+  );
+
+  always_ff @(posedge fwd_seq_clk) begin
+    fwd_seq <= q2_window ? window_update : seq_read;
+  end
+
+  clock_gate u_fwd_cnt_gate (
+    .clk         (clk),
+    .enable      ((q1_valid & q1_need_cnt) | q2_count),
+    .test_enable (test_enable),
+    .gated_clk   (fwd_cnt_clk)
+  );
+
+  always_ff @(posedge fwd_cnt_clk) begin
+    fwd_cnt <= q2_count ? cnt_update : cnt_read;
+  end
+
+  // Q2 REGISTER
+  logic              q2_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q2_valid <= 1'b0;
+      q2_seq_wr <= 1'b0;
+      q2_cnt_wr <= 1'b0;
+      q2_tbl_done <= 1'b0;
+    end else begin
+      q2_valid <= q1_valid & !q1_pseudo;
+      q2_seq_wr <= q1_valid & q1_inbound & (q1_pseudo ? tbl_write : normal);
+      q2_cnt_wr <= q1_valid & (q1_pseudo ? (!q1_inbound & tbl_write) : normal);
+      q2_tbl_done <= q1_valid & q1_pseudo;
+    end
+  end
+
+  clock_gate u_q2_gate (
+    .clk         (clk),
+    .enable      (q1_valid & !q1_pseudo),
+    .test_enable (test_enable),
+    .gated_clk   (q2_clk)
+  );
+
+  always_ff @(posedge q2_clk) begin
+    q2_ahead <= ahead;
+    q2_ahead_near <= ahead_near;
+    q2_shift <= shift;
+    q2_offset <= offset;
+    q2_reason <= reason;
+    q2_dir <= q1_inbound;
+    q2_ctx <= ctx_word;
+    q2_seq <= cpl_seq;
+    q2_length <= buf_info[39:24];
+    q2_handle <= buf_info[23:0];
+  end
+
+  // Q3
+  // The buffer writes carry the updated words that the forward register
+  // takes at this odd edge; a table read returns the word as read.
+  assign q2_window = q2_seq_wr & !q2_tbl_done;
+  assign q2_count = q2_cnt_wr & !q2_tbl_done;
+  assign q2_sa = fwd_sa;
+  assign seq_wr = q2_seq_wr;
+  assign seq_wr_sa = fwd_sa;
+  assign seq_wr_data = seq_update;
+  assign cnt_wr = q2_cnt_wr;
+  assign cnt_wr_sa = fwd_sa;
+  assign cnt_wr_data = cnt_update;
+
+  assign tbl_done = q2_tbl_done;
+  assign tbl_rdata = (tbl_table == 3'd4) ? {64'd0, fwd_cnt} : fwd_seq;
+
+endmodule

@@ -1,0 +1,599 @@
+// Pass-1 SA stages P4 to P7: sequence forward, replay pre-check and descriptor issue.
+module ipse_sa (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+  input  logic         slot_p1,
+  output logic         p1_hold,
+
+  // P3 REGISTER
+  input  logic         p3_valid,
+  input  logic         p3_pseudo,
+  input  logic         p3_hit,
+  input  logic [9:0]   p3_sa,
+  input  logic [1:0]   p3_action,
+  input  logic         p3_dir,
+  input  logic         p3_header_ok,
+  input  logic         p3_esp,
+  input  logic [31:0]  p3_seq_low,
+  input  logic [63:0]  p3_meta,
+  input  logic [1:0]   p3_slot,
+
+  // TABLE ACCESS
+  input  logic [2:0]   tbl_table,
+  input  logic         tbl_write,
+  input  logic [127:0] tbl_wdata,
+  output logic         tbl_done,
+  output logic [127:0] tbl_rdata,
+
+  // BANKS
+  output logic         bank_req,
+  output logic [9:0]   bank_sa,
+  output logic         ctx_rd,
+  output logic         seq_rd,
+  output logic         ctx_wr,
+  output logic [127:0] ctx_wdata,
+  input  logic [127:0] ctx_rdata,
+  input  logic [127:0] seq_rdata,
+  output logic         seq_wr,
+  output logic [9:0]   seq_wr_sa,
+  output logic [127:0] seq_wr_data,
+  input  logic [3:0]   seq_buf_full,
+
+  // SWEEP AND FLUSH
+  input  logic         sweep_done,
+  input  logic         flush_done,
+
+  // TAGS
+  input  logic         tag_avail,
+  input  logic [6:0]   tag_next,
+  input  logic         tag_epoch,
+  output logic         tag_take,
+  output logic [9:0]   tag_sa,
+  output logic         tag_dir,
+  output logic         tag_esn,
+  output logic [1:0]   tag_gen,
+  output logic         ctx_wr_mark,
+  output logic [9:0]   ctx_wr_sa,
+
+  // EXCEPTIONS
+  output logic         exc_push,
+  output logic [1:0]   exc_slot,
+  output logic [63:0]  exc_meta,
+  input  logic [1:0]   exc_count,
+
+  // DESCRIPTORS
+  output logic         desc_valid,
+  input  logic         desc_ready,
+  output logic [255:0] desc_data,
+
+  output logic         ev_desc_sent
+);
+
+  localparam logic [3:0] REASON_NONE            = 4'd0;
+  localparam logic [3:0] REASON_BYPASS          = 4'd1;
+  localparam logic [3:0] REASON_DISCARD         = 4'd2;
+  localparam logic [3:0] REASON_POLICY_MISS     = 4'd3;
+  localparam logic [3:0] REASON_SA_INVALID      = 4'd4;
+  localparam logic [3:0] REASON_REPLAY_PRECHECK = 4'd5;
+  localparam logic [3:0] REASON_HEADER          = 4'd9;
+
+  localparam int DESC_WIDTH     = 157;               // descriptor bits [255:99]
+  localparam int DESC_OPERATION = DESC_WIDTH - 9;    // descriptor bit 247
+
+  // LOG-DEPTH ARITHMETIC
+  // Synthesis maps + and > to ripple chains, which do not fit after a bank
+  // read. The increments and compares below are written as prefix trees.
+
+  // Bit i is set when value[i:0] is all ones
+  function automatic logic [63:0] low_ones(input logic [63:0] value);
+    logic [63:0] prefix;
+    prefix = value;
+    for (int span = 1; span < 64; span = 2 * span) begin
+      prefix = prefix & ((prefix << span) | ((64'd1 << span) - 64'd1));
+    end
+    return prefix;
+  endfunction
+
+  function automatic logic [63:0] increment(input logic [63:0] value);
+    logic [63:0] ones;
+    ones = low_ones(value);
+    return value ^ {ones[62:0], 1'b1};
+  endfunction
+
+  function automatic logic [63:0] decrement(input logic [63:0] value);
+    logic [63:0] zeros;
+    zeros = low_ones(~value);
+    return value ^ {zeros[62:0], 1'b1};
+  endfunction
+
+  // Returns {a > b, a == b}
+  function automatic logic [1:0] compare(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] greater;
+    logic [31:0] equal;
+    greater = a & ~b;
+    equal   = ~(a ^ b);
+    for (int width = 32; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        greater[i] = greater[2 * i + 1] | (equal[2 * i + 1] & greater[2 * i]);
+        equal[i]   = equal[2 * i + 1] & equal[2 * i];
+      end
+    end
+    return {greater[0], equal[0]};
+  endfunction
+
+  logic even_go;
+  logic odd_go;
+
+  assign even_go = slot_p1 & ~p1_hold;
+  assign odd_go  = ~slot_p1 & ~p1_hold;
+
+  // FORWARD REGISTER
+  logic        fwd_valid;
+  logic [9:0]  fwd_sa;
+  logic [63:0] fwd_count;          // outbound counter of fwd_sa
+
+  // P4 EARLY CHECKS
+  logic       header_fail;
+  logic       protect;
+  logic [3:0] early_reason;
+  logic       fwd_hit;
+  logic       context_table;
+  logic       sequence_table;
+  logic       read_ctx;
+  logic       read_seq;
+
+  assign header_fail    = ~p3_header_ok | (p3_hit & p3_dir & ~p3_esp);
+  assign protect        = p3_hit & (p3_action == 2'd0) & ~header_fail;
+  assign fwd_hit        = fwd_valid & (fwd_sa == p3_sa);
+  assign context_table  = tbl_table == 3'd1;
+  assign sequence_table = tbl_table == 3'd2;
+
+  always_comb begin
+    if (header_fail) begin
+      early_reason = REASON_HEADER;
+    end else if (!p3_hit) begin
+      early_reason = REASON_POLICY_MISS;
+    end else if (p3_action == 2'd1) begin
+      early_reason = REASON_BYPASS;
+    end else if (p3_action[1]) begin
+      early_reason = REASON_DISCARD;
+    end else begin
+      early_reason = REASON_NONE;
+    end
+  end
+
+  // Inbound packets always read the bank to see the window updates of pass 2.
+  assign read_ctx = p3_pseudo ? context_table : protect;
+  assign read_seq = p3_pseudo ? (sequence_table & ~tbl_write & ~fwd_hit)
+                              : (protect & (p3_dir | ~fwd_hit));
+
+  // P4 REGISTER
+  // Holds the packet through P6, since a frame moves it two stages.
+  logic        p4_valid;
+  logic        p4_pseudo;
+  logic [9:0]  p4_sa;
+  logic        p4_dir;
+  logic [3:0]  p4_reason;
+  logic        p4_outbound;        // protect hit, outbound
+  logic        p4_inbound;         // protect hit, inbound
+  logic        p4_fwd_hit;
+  logic        p4_ctx_access;      // table 1
+  logic        p4_seq_access;      // table 2
+  logic        p4_write;
+  logic [31:0] p4_seq_low;
+  logic [55:0] p4_meta;            // rx_meta[63:8]
+  logic [1:0]  p4_slot;
+  logic        p4_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p4_valid  <= 1'b0;
+      p4_pseudo <= 1'b0;
+    end else if (even_go) begin
+      p4_valid  <= p3_valid;
+      p4_pseudo <= p3_pseudo;
+    end
+  end
+
+  clock_gate u_p4_gate (
+    .clk         (clk),
+    .enable      (even_go & p3_valid),
+    .test_enable (test_enable),
+    .gated_clk   (p4_clk)
+  );
+
+  always_ff @(posedge p4_clk) begin
+    p4_sa         <= p3_sa;
+    p4_dir        <= p3_dir;
+    p4_reason     <= early_reason;
+    p4_outbound   <= ~p3_pseudo & protect & ~p3_dir;
+    p4_inbound    <= ~p3_pseudo & protect & p3_dir;
+    p4_fwd_hit    <= fwd_hit;
+    p4_ctx_access <= p3_pseudo & context_table;
+    p4_seq_access <= p3_pseudo & sequence_table;
+    p4_write      <= p3_pseudo & tbl_write;
+    p4_seq_low    <= p3_seq_low;
+    p4_meta       <= p3_meta[63:8];
+    p4_slot       <= p3_slot;
+  end
+
+  // P5 SEQUENCE FORWARD
+  // Both candidates are incremented in parallel and selected after. The loop
+  // from fwd_count back to itself is then one adder and two mux levels.
+  logic        ctx_valid;
+  logic        ctx_inbound;
+  logic        ctx_esn;
+  logic        sa_invalid;
+  logic        advance;
+  logic        fwd_load;
+  logic [63:0] bank_count;
+  logic [63:0] bank_plus;
+  logic [63:0] fwd_plus;
+  logic [63:0] base_count;
+  logic [63:0] base_plus;
+  logic [63:0] next_count;
+  logic        fwd_clk;
+
+  assign ctx_valid   = ctx_rdata[15];
+  assign ctx_inbound = ctx_rdata[14];
+  assign ctx_esn     = ctx_rdata[13];
+  assign sa_invalid  = ~ctx_valid | (ctx_inbound != p4_dir);
+
+  assign bank_count = seq_rdata[127:64];
+  assign bank_plus  = increment(bank_count);
+  assign fwd_plus   = increment(fwd_count);
+  assign base_count = p4_fwd_hit ? fwd_count : bank_count;
+  assign base_plus  = p4_fwd_hit ? fwd_plus : bank_plus;
+  assign advance    = p4_outbound & ctx_valid & ~ctx_inbound;
+
+  always_comb begin
+    if (p4_seq_access & p4_write) begin
+      next_count = tbl_wdata[127:64];
+    end else if (advance) begin
+      next_count = base_plus;
+    end else begin
+      next_count = base_count;
+    end
+  end
+
+  assign fwd_load = odd_go & p4_valid & (p4_outbound | (p4_seq_access & p4_write));
+
+  // The entry is dropped when its SA stops being a valid outbound SA (an
+  // inbound packet, a context write or an SA_INVALID packet), because pass 2
+  // can write the word from then on. Its last write-back is already in the
+  // buffer when the next read of that SA samples.
+  logic fwd_drop;
+
+  assign fwd_drop = p4_fwd_hit & (p4_inbound | (p4_ctx_access & p4_write));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fwd_valid <= 1'b0;
+    end else if (fwd_load) begin
+      fwd_valid <= p4_seq_access | advance;
+    end else if (odd_go & p4_valid & fwd_drop) begin
+      fwd_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_fwd_gate (
+    .clk         (clk),
+    .enable      (fwd_load),
+    .test_enable (test_enable),
+    .gated_clk   (fwd_clk)
+  );
+
+  always_ff @(posedge fwd_clk) begin
+    fwd_sa    <= p4_sa;
+    fwd_count <= next_count;
+  end
+
+  // P5 INBOUND SEQUENCE AND PRE-CHECK
+  logic [31:0] top_high;
+  logic [31:0] top_low;
+  logic [63:0] window;
+  logic [31:0] seq_low;
+  logic [26:0] reach_upper;
+  logic [32:0] low_reach;          // L + 63
+  logic [1:0]  reach_order;
+  logic [1:0]  low_order;
+  logic        reach_covers;
+  logic        near_top;           // L + 63 >= T[31:0]
+  logic        near_wrap;          // L + 63 >= 2^32 + T[31:0]
+  logic        above_top;
+  logic [5:0]  offset;             // T - S modulo 64
+  logic        seen;
+  logic        top_low_wide;       // T[31:0] >= 63
+  logic        high_zero;
+  logic        high_one;
+  logic        high_full;
+  logic [31:0] high_plus;
+  logic [31:0] high_minus;
+  logic [31:0] seq_high;
+  logic        window_pass;
+
+  assign top_high = seq_rdata[127:96];
+  assign top_low  = seq_rdata[95:64];
+  assign window   = seq_rdata[63:0];
+  assign seq_low  = p4_seq_low;
+
+  // L + 63 carries out of bit 5 unless L[5:0] is zero
+  assign reach_upper  = (|seq_low[5:0]) ? 27'(increment({38'd0, seq_low[31:6]})) : {1'b0, seq_low[31:6]};
+  assign low_reach    = {reach_upper, seq_low[5:0] - 6'd1};
+  assign reach_order  = compare(low_reach[31:0], top_low);
+  assign low_order    = compare(seq_low, top_low);
+  assign reach_covers = reach_order[1] | reach_order[0];
+  assign near_top     = low_reach[32] | reach_covers;
+  assign near_wrap    = low_reach[32] & reach_covers;
+  assign above_top    = low_order[1];
+  assign offset       = top_low[5:0] - seq_low[5:0];
+  assign seen         = window[offset];
+  assign top_low_wide = (|top_low[31:6]) | (&top_low[5:0]);
+  assign high_zero    = top_high == 32'd0;
+  assign high_one     = top_high == 32'd1;
+  assign high_full    = &top_high;
+  assign high_plus    = 32'(increment({32'd0, top_high}));
+  assign high_minus   = 32'(decrement({32'd0, top_high}));
+
+  // The high half is inferred for a 64-packet window. Each branch checks the
+  // window on 32-bit terms, which avoids a 64-bit subtract after the read.
+  always_comb begin
+    if (!ctx_esn) begin
+      seq_high    = 32'd0;
+      window_pass = high_zero ? (above_top | (near_top & ~seen)) : (high_one & near_wrap & ~seen);
+    end else if (top_low_wide) begin
+      if (near_top) begin
+        seq_high    = top_high;
+        window_pass = above_top | ~seen;
+      end else begin
+        seq_high    = high_plus;
+        window_pass = ~high_full;
+      end
+    end else begin
+      if (near_wrap) begin
+        seq_high    = high_minus;
+        window_pass = high_zero | ~seen;
+      end else begin
+        seq_high    = top_high;
+        window_pass = above_top | (near_top & ~seen);
+      end
+    end
+  end
+
+  // P5 REGISTER
+  logic        p5_sa_invalid;
+  logic        p5_replay_fail;
+  logic        p5_esn;
+  logic [1:0]  p5_gen;
+  logic [31:0] p5_spi;
+  logic [63:0] p5_seq;             // inbound sequence number
+  logic        p5_clk;
+
+  clock_gate u_p5_gate (
+    .clk         (clk),
+    .enable      (odd_go & p4_valid),
+    .test_enable (test_enable),
+    .gated_clk   (p5_clk)
+  );
+
+  always_ff @(posedge p5_clk) begin
+    p5_sa_invalid  <= sa_invalid;
+    p5_replay_fail <= p4_inbound & ~window_pass;
+    p5_esn         <= ctx_esn;
+    p5_gen         <= ctx_rdata[12:11];
+    p5_spi         <= ctx_rdata[63:32];
+    p5_seq         <= {seq_high, seq_low};
+  end
+
+  // P6 DECISION
+  logic       packet;
+  logic [3:0] reason;
+  logic       normal;
+  logic       context_write_now;
+
+  assign packet = p4_valid & ~p4_pseudo;
+
+  always_comb begin
+    if (p4_reason != REASON_NONE) begin
+      reason = p4_reason;
+    end else if (p5_sa_invalid) begin
+      reason = REASON_SA_INVALID;
+    end else if (p5_replay_fail) begin
+      reason = REASON_REPLAY_PRECHECK;
+    end else begin
+      reason = REASON_NONE;
+    end
+  end
+
+  assign normal            = packet & (reason == REASON_NONE);
+  assign context_write_now = even_go & p4_valid & p4_ctx_access & p4_write;
+
+  // BANK REQUESTS
+  // A P6 context write takes the even slot that the skipped frame leaves empty at P4.
+  logic p4_read;
+
+  assign p4_read   = even_go & p3_valid;
+  assign ctx_rd    = p4_read & read_ctx;
+  assign seq_rd    = p4_read & read_seq;
+  assign ctx_wr    = context_write_now;
+  assign bank_req  = ctx_rd | seq_rd | context_write_now;
+  assign bank_sa   = context_write_now ? p4_sa : p3_sa;
+  assign ctx_wdata = {tbl_wdata[127:13], p5_gen + 2'd1, tbl_wdata[10:0]};
+
+  assign ctx_wr_mark = context_write_now;
+  assign ctx_wr_sa   = p4_sa;
+
+  // The forward register still holds this packet's counter during P6.
+  assign seq_wr      = even_go & p4_valid & ((p4_outbound & ~p5_sa_invalid) | (p4_seq_access & p4_write));
+  assign seq_wr_sa   = p4_sa;
+  assign seq_wr_data = {fwd_count, 64'd0};
+
+  // TAG
+  assign tag_take = even_go & normal;
+  assign tag_sa   = p4_sa;
+  assign tag_dir  = p4_dir;
+  assign tag_esn  = p5_esn;
+  assign tag_gen  = p5_gen;
+
+  // TABLE DONE
+  assign tbl_done  = (odd_go & p4_valid & p4_pseudo & ~(p4_ctx_access & p4_write)) | context_write_now;
+  assign tbl_rdata = p4_ctx_access ? ctx_rdata : {base_count, 64'd0};
+
+  // P6 REGISTER
+  logic        p6_valid;
+  logic [3:0]  p6_reason;
+  logic [7:0]  p6_tag;
+  logic        p6_dir;
+  logic        p6_esn;
+  logic [9:0]  p6_sa;
+  logic [63:0] p6_seq;
+  logic [31:0] p6_spi;
+  logic [55:0] p6_meta;
+  logic [1:0]  p6_slot;
+  logic        p6_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p6_valid <= 1'b0;
+    end else if (even_go) begin
+      p6_valid <= packet;
+    end
+  end
+
+  clock_gate u_p6_gate (
+    .clk         (clk),
+    .enable      (even_go & packet),
+    .test_enable (test_enable),
+    .gated_clk   (p6_clk)
+  );
+
+  always_ff @(posedge p6_clk) begin
+    p6_reason <= reason;
+    p6_tag    <= {tag_epoch, tag_next};
+    p6_dir    <= p4_dir;
+    p6_esn    <= p5_esn;
+    p6_sa     <= p4_sa;
+    p6_seq    <= p4_dir ? p5_seq : fwd_count;
+    p6_spi    <= p5_spi;
+    p6_meta   <= p4_meta;
+    p6_slot   <= p4_slot;
+  end
+
+  // P7 ISSUE
+  logic p6_exception;
+  logic desc_push;
+
+  assign p6_exception = p6_reason != REASON_NONE;
+  assign exc_push     = odd_go & p6_valid & p6_exception;
+  assign desc_push    = odd_go & p6_valid & ~p6_exception;
+  assign exc_slot     = p6_slot;
+  assign exc_meta     = {p6_meta, 4'd0, p6_reason};
+
+  // FLUSH
+  logic flush_sent;
+  logic flush_push;
+
+  assign flush_push = sweep_done & ~flush_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_sent <= 1'b0;
+    end else if (flush_push) begin
+      flush_sent <= 1'b1;
+    end
+  end
+
+  // DESCRIPTOR FIFO
+  logic [DESC_WIDTH-1:0] push_word;
+  logic [DESC_WIDTH-1:0] head_word;
+  logic [DESC_WIDTH-1:0] tail_word;
+  logic                  head_valid;
+  logic                  tail_valid;
+  logic                  push;
+  logic                  pop;
+  logic                  head_load;
+  logic                  tail_load;
+  logic                  head_clk;
+  logic                  tail_clk;
+
+  // Only the flush descriptor sets the operation bit
+  assign push_word = flush_push ? {tag_epoch, 7'd0, 1'b1, 148'd0}
+                                : {p6_tag, 1'b0, p6_dir, p6_esn, p6_sa,
+                                   p6_meta[55:32], p6_meta[31:16], p6_seq, p6_spi};
+
+  assign push      = desc_push | flush_push;
+  assign pop       = head_valid & desc_ready;
+  assign head_load = (push & (~head_valid | (pop & ~tail_valid))) | (pop & tail_valid);
+  assign tail_load = push & head_valid & (tail_valid | ~pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      head_valid <= push | tail_valid | (head_valid & ~pop);
+      tail_valid <= head_valid & ((tail_valid & ~pop) | (push & (tail_valid | ~pop)));
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (test_enable),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_word <= tail_valid ? tail_word : push_word;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_word <= push_word;
+  end
+
+  assign desc_valid = head_valid;
+  assign desc_data  = {head_word, 99'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_desc_sent <= 1'b0;
+    end else begin
+      ev_desc_sent <= pop & ~head_word[DESC_OPERATION];
+    end
+  end
+
+  // PASS-1 HOLD
+  // Decided at the odd edge for the whole next frame, from registered state
+  // only. The packet now in the P4 register is the one that reaches P6 and P7
+  // in that frame. Entries that leave the FIFOs meanwhile are not counted.
+  logic next_packet;
+  logic desc_short;
+  logic exc_short;
+  logic tag_short;
+  logic buffer_short;
+  logic hold_next;
+
+  assign next_packet  = p4_valid & ~p4_pseudo;
+  assign desc_short   = tail_valid | (head_valid & desc_push);
+  assign exc_short    = exc_count[1] | (exc_count[0] & exc_push);
+  assign tag_short    = ~tag_avail & (p4_reason == REASON_NONE);
+  assign buffer_short = p4_valid & (p4_outbound | (p4_seq_access & p4_write)) & seq_buf_full[p4_sa[1:0]];
+  assign hold_next    = (next_packet & (desc_short | exc_short | tag_short)) | buffer_short;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_hold <= 1'b0;
+    end else if (!slot_p1) begin
+      p1_hold <= hold_next;
+    end
+  end
+
+endmodule
