@@ -213,7 +213,8 @@ Completion
 
 Completions may return in any order. A completion whose tag has the old epoch, or whose tag is not
 outstanding, or which arrives before the flush completion after a core reset, is dropped and counted
-in ``CPL_DROPPED``.
+in ``CPL_DROPPED``. A flush completion is recognised by its operation bit and the current epoch, and
+only while a flush is awaited; any other flush completion is dropped and counted.
 
 Forwarding output
 -----------------
@@ -553,7 +554,9 @@ Pass 1 accepts a packet on at most every second cycle: ``rx_ready`` is high only
 on an even edge. Pass 2 pops at most one completion every two cycles. Both passes keep that rate for
 a single tunnel, in one or both directions, and for SAs spread evenly across the four banks in any
 order, when ``desc_ready`` and ``fwd_ready`` stay high and completions return within the 128 tags. A
-burst of different SAs on one bank may lose slots.
+burst of different SAs on one bank may lose slots. Software gives the outbound and inbound SAs of one
+tunnel indices in different banks (different ``SA[1:0]``): in one bank their sequence reads and
+write-backs leave no slot to retire a write, and both passes lose slots.
 
 Resets
 ------

@@ -100,20 +100,23 @@ is given.
 
 Pass-1 latency is therefore 8 cycles.
 
-The header store has four entries of 576 bits, one for each packet in flight, written at P0 and read
+The header store has four entries of 512 bits, one for each packet in flight, written at P0 and read
 at P7 for an exception. Only the fields that the pipeline uses (key, byte 0, sequence low half and
 metadata) travel through the stage registers.
 
-**Sequence forward.** The forward register holds the SA index and the sequence word of the last
-packet that left P5. At P4 a packet whose SA equals the forward register's skips the sequence read.
+**Sequence forward.** The forward register holds the SA index and the counter of the last outbound
+packet, or outbound sequence write, that left P5. An inbound packet, a context write or an
+``SA_INVALID`` packet of that SA clears it, so that an SA that changes direction never finds an old
+counter. Inbound packets always read the bank. At P4 a packet whose SA equals the forward register's skips the sequence read.
 At P5 the word is the forward register's on a hit, else the bank's read data merged with the write
 buffers. For an outbound packet the new counter is that word's counter plus one; it goes back into
 the forward register at the end of P5. This loop (forward register, select, 64-bit increment,
 forward register) is a one-cycle path and is timed as one.
 
 **Pass-1 hold.** Pass 1 moves in frames of two edges (even, odd). The hold bit, a flop, is set at
-the odd edge that ends a frame when any of these is true after that edge: the descriptor FIFO is
-full, the exception buffer is full, no tag is free, or any pass-1 sequence write buffer is full.
+the odd edge that ends a frame when a packet will reach P6 in the next frame and one of these may be
+true for it: the descriptor FIFO or the exception buffer has no room, it needs a tag and none is
+free, or the pass-1 sequence buffer of its bank is full.
 A held frame changes no pass-1 register, makes no pass-1 bank or policy access, and accepts no
 packet. Because a read and the stage that uses its data fall in one frame, no read data is lost.
 

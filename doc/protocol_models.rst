@@ -122,7 +122,8 @@ Pipeline model
 ``model/protocol/pipeline.m`` is one sequence bank, advanced one ``clk`` edge per step. It holds
 the pass-1 stages P4 to P6, the pass-2 stages from the pop to Q3, both forward registers, the
 pass-1 write buffer (two entries, written at P6 on even edges) and the pass-2 write buffer (three
-entries, written at Q3 on odd edges). A buffered write retires, oldest first across both
+entries, written at Q3 on odd edges). Pass 2 checks the window at Q2, where its forward register
+takes the word read, and shifts it at Q3 into the forward register and the buffer. A buffered write retires, oldest first across both
 buffers, at any edge at which the bank has no read. Reads are merged with the newest entry of the
 same SA in the reader's own buffer, then the other buffer, then the bank. Pass 1 holds on a full
 pass-1 buffer or on an outside cause (descriptor FIFO, exception buffer or tags, any of which
@@ -141,7 +142,7 @@ The checks are:
   of a sequential model updated in pass-2 order. In every state, the newest value of every SA
   (P6 stage, buffers, bank) equals the sequential model.
 * Pre-check. The pass-1 word of an inbound packet is the window after every pass-2 write that
-  entered a buffer before its read, or after one more.
+  entered a buffer before its read.
 * No overflow of either buffer.
 * No deadlock. From every state the pipelines and buffers can drain, pass 1 is never held for
   more than three frames in a row by a full buffer, and an inbound pop is never gated on more
@@ -184,13 +185,14 @@ outbound and SA 1 inbound and the bank empty:
    * - 2
      - even
      - X samples the bank at P4 (top 0)
-     - A at Q2 accepts 1 (top 1, bit 0 set). Pop B (SA 0)
+     - A passes the check at Q2. Pop B (SA 0)
      -
    * - 3
      - odd
      - X at P5 pre-checks on top 0 and loads the forward register with it. Y (SA 1) into the
        P3 register
-     - A's window enters the pass-2 buffer. B samples the bank at Q1
+     - A's window shifts at Q3 (top 1, bit 0 set) into the pass-2 buffer. B samples the bank
+       at Q1
      - buffer: SA 1, top 1
    * - 4
      - even
@@ -214,7 +216,7 @@ We propose a fix that keeps full rate and changes two rules of the plan:
 
 * Pass 1 (P4) skips the sequence read on a forward hit only for an outbound packet, by the
   direction in the P3 register. An inbound packet always reads, so its pre-check misses at most
-  the window update made at the edge of its own read.
+  the update of the one packet whose window check falls on the edge of its read.
 * Pass 2 (Q1) skips the sequence read when the pass-2 forward register holds the packet's SA,
   and Q2 takes the word from that register. Without this, a single inbound tunnel reads the bank
   at every edge (pass 1 at even, pass 2 at odd edges), window writes cannot retire and the fourth
@@ -253,8 +255,8 @@ These were not fixed by the plan or the interface note, and the models take them
   sequence buffer.
 * "The older entry retires first" is read as one age order across both buffers of the bank.
 * The pre-check is held to the window after every pass-2 write that entered a buffer before its
-  read, or one more. That is tighter than the interface note's wording, which under
-  back-pressure on ``fwd_`` would allow any age.
+  read. That is tighter than the interface note's wording, which under back-pressure on ``fwd_``
+  would allow any age.
 
 Bench tests owed
 ----------------
@@ -273,7 +275,7 @@ Each counterexample becomes a bench test:
 Runs
 ----
 
-``make model`` took 4 minutes on a shared machine, with 4 threads for the runs that must pass
+``make model`` took 3.5 minutes on a shared machine, with 4 threads for the runs that must pass
 and one thread for the counterexample runs, so that each trace is the shortest one:
 
 .. list-table::
@@ -286,7 +288,7 @@ and one thread for the counterexample runs, so that each trace is the shortest o
    * - ``messages``
      - as shipped
      - pass
-     - 1,023,054 states, 7 s
+     - 1,023,054 states, 6 s
    * - ``messages_epoch_only``
      - ``FLUSH_HANDSHAKE`` false
      - counterexample
@@ -302,11 +304,11 @@ and one thread for the counterexample runs, so that each trace is the shortest o
    * - ``pipeline_out_in``
      - one of each
      - pass
-     - 2,614,513 states, 130 s
+     - 2,577,239 states, 103 s
    * - ``pipeline_in_in``
      - two inbound SAs
      - pass
-     - 702,982 states, 31 s
+     - 678,790 states, 34 s
    * - ``pipeline_rate_out``, ``pipeline_rate_in``
      - one SA at full rate
      - pass
@@ -318,11 +320,11 @@ and one thread for the counterexample runs, so that each trace is the shortest o
    * - ``pipeline_rate_no_skip``
      - full rate, ``P2_SKIP_READ`` false
      - counterexample
-     - gated at edge 6, 76 states
+     - gated at edge 6, 73 states
    * - ``pipeline_rate_shared_bank``
      - both SAs at full rate in any order
      - counterexample
-     - held at edge 7, 1,861 states
+     - held at edge 7, 1,801 states
 
 Every check was also seen to fail once on a broken copy of its model, run by hand:
 
