@@ -1,0 +1,21 @@
+source [file dirname [info script]]/load.tcl
+read_stage 5_route
+set ::clock_tree_built 1
+read_constraints $root/constraints/func.sdc
+
+# OUTPUTS
+write_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $build_dir/6_final.v
+write_sdc $build_dir/6_final.sdc
+
+# GDS
+exec klayout -zz -rd def_file=$build_dir/6_final.def -rd gds_file=$build_dir/6_final.gds -rd design=$design \
+  -r [file dirname [info script]]/gds.py >@ stdout 2>@ stderr
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $report_dir/finish.rpt
+report_worst_slack -min -digits 1 >> $report_dir/finish.rpt
+report_tns -digits 1 >> $report_dir/finish.rpt
+report_design_area >> $report_dir/finish.rpt

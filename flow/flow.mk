@@ -1,0 +1,105 @@
+# PHYSICAL FLOW
+# Each stage reruns when the content of its inputs changes. A stage's stamp
+# holds a hash of its scripts, constraints and the upstream stamp, and is
+# rewritten only when that hash changes, so fresh checkouts with new file
+# dates rebuild nothing.
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN := ipse
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+POLICY_WAYS ?= 3
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+export FLOW_HOME POLICY_WAYS
+export FLOW_ROOT := $(CURDIR)
+export BUILD_DIR := $(abspath $(BUILD))
+export RTL_FILES
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_splash -exit
+COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl
+SDC := constraints/func.sdc constraints/shift.sdc
+
+SYNTH_IN := $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl
+FLOORPLAN_IN := flow/floorplan.tcl flow/scan_replace.tcl $(COMMON) $(SDC) $(STAMPS)/synth.sha
+PDN_IN := flow/pdn.tcl $(COMMON) $(STAMPS)/floorplan.sha
+PLACE_IN := flow/place.tcl flow/scan_stitch.tcl flow/check_mode.tcl $(COMMON) $(SDC) $(STAMPS)/pdn.sha
+CTS_IN := flow/cts.tcl flow/check_mode.tcl $(COMMON) $(SDC) $(STAMPS)/place.sha
+ROUTE_IN := flow/route.tcl $(COMMON) $(SDC) $(STAMPS)/cts.sha
+FINISH_IN := flow/finish.tcl flow/gds.py $(COMMON) $(SDC) $(STAMPS)/route.sha
+VIEWS_IN := flow/views.tcl $(COMMON) $(SDC) $(STAMPS)/finish.sha
+
+.PHONY: synth floorplan pdn place cts route finish views signoff-early check-floorplan flow-clean FORCE
+FORCE:
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_1_floorplan.odb
+pdn: $(BUILD)/2_2_pdn.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb
+
+$(LOGS) $(STAMPS):
+	mkdir -p $@
+
+# Stamp of one stage: $(1) name, $(2) inputs
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE $(2) | $(STAMPS)
+	@{ echo "$(2) $(POLICY_WAYS)"; cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+$(eval $(call content_stamp,synth,$(SYNTH_IN)))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_IN)))
+$(eval $(call content_stamp,pdn,$(PDN_IN)))
+$(eval $(call content_stamp,place,$(PLACE_IN)))
+$(eval $(call content_stamp,cts,$(CTS_IN)))
+$(eval $(call content_stamp,route,$(ROUTE_IN)))
+$(eval $(call content_stamp,finish,$(FINISH_IN)))
+$(eval $(call content_stamp,views,$(VIEWS_IN)))
+
+# Run one tool into a log and show the log's end when it fails; $(3) is run
+# before giving up, to move a stage's database out of make's way
+run = $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; echo "$(2) failed, see $(LOGS)/$(2).log"; $(3) exit 1; }
+set_aside = mv $(1) $(basename $(1))_failed.odb;
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha | $(LOGS)
+	$(call run,yosys -c flow/synth.tcl,synth)
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha $(BUILD)/1_synth.v | $(LOGS)
+	$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)
+
+$(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn.sha $(BUILD)/2_1_floorplan.odb | $(LOGS)
+	$(call run,$(OPENROAD) flow/pdn.tcl,pdn)
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.sha $(BUILD)/2_2_pdn.odb | $(LOGS)
+	$(call run,$(OPENROAD) flow/place.tcl,place)
+	$(call run,env CHECK_STAGE=3_place CHECK_MODE=shift $(OPENROAD) flow/check_mode.tcl,place_shift,$(call set_aside,$@))
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha $(BUILD)/3_place.odb | $(LOGS)
+	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+	$(call run,env CHECK_STAGE=4_cts CHECK_MODE=shift $(OPENROAD) flow/check_mode.tcl,cts_shift,$(call set_aside,$@))
+
+$(BUILD)/5_route.odb: $(STAMPS)/route.sha $(BUILD)/4_cts.odb | $(LOGS)
+	$(call run,$(OPENROAD) flow/route.tcl,route)
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish.sha $(BUILD)/5_route.odb | $(LOGS)
+	$(call run,$(OPENROAD) flow/finish.tcl,finish)
+
+# HAND-OFF VIEWS
+views: $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_fast.lib
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(STAMPS)/views.sha $(BUILD)/6_final.odb | $(LOGS)
+	$(call run,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,views_$*)
+
+check-floorplan: $(BUILD)/3_place.odb | $(LOGS)
+	$(call run,$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
+	@cat $(BUILD)/reports/check_floorplan.rpt
+
+signoff-early: $(BUILD)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb
+
+flow-clean:
+	rm -rf $(BUILD)
