@@ -529,6 +529,9 @@ packets, so:
 * A policy write takes effect for packets that reach the policy read after it; packets already past
   that stage use the old word.
 
+The order in which an AXI4-Lite read and write presented in the same cycle are served is free; each
+is answered as if it came wholly before or wholly after the other.
+
 A table command while ``STATUS.ready`` is low, a table number above 4, or a way at or above
 ``POLICY_WAYS`` completes with ``SLVERR`` and does nothing. The block takes one AXI4-Lite
 access at a time; a second request waits for the first response.

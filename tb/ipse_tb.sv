@@ -262,6 +262,8 @@ module ipse_tb;
   int           cipher_delay_max;
   int           cipher_gap_percent;
   logic         cipher_hold_all;
+  logic         cipher_hold_flush;
+  int           flush_passes;       // flushes let through while cipher_hold_flush is set
   logic         sa_hold [0:SAS-1];
   int           cipher_tokens;
 
@@ -309,6 +311,19 @@ module ipse_tb;
   int           pa_log [0:PENDING-1];
   int           pa_cand_count [0:PENDING-1];
   logic [127:0] pa_cand [0:PENDING*CANDIDATES-1];
+
+  // INBOUND WINDOW WRITE RACING POPS OF ITS SA
+  // Placed between two packets of the SA by what their pass-2 beats show
+  logic         p2w_open;
+  logic [9:0]   p2w_sa;
+  logic [127:0] p2w_word;
+  longint       p2w_issue;
+  longint       p2w_resp;
+  logic         p2w_applied;
+  int unsigned  p2w_split;
+  int           p2w_before;
+  int           p2w_after;
+  int           p2w_close;   // packets on either side whose order the timing left open
 
   // CONTEXT WRITES, FOR THE STALE RULE
   int           cw_count;
@@ -376,6 +391,8 @@ module ipse_tb;
 
   // TABLE ACCESS ACTIVITY
   logic   p1_access_active;
+  int     p1_bubbles;
+  int     p1_bubbles_allowed;
   logic   p2_access_active;
   longint p1_busy_until;
   longint p2_busy_until;
@@ -435,6 +452,7 @@ module ipse_tb;
   int           hook_index;
   int           hook_way;
   logic         hook_write;
+  logic         hook_racing;
   logic [127:0] hook_word;
   int           hook_id;
 
@@ -463,6 +481,11 @@ module ipse_tb;
   logic        axi_side_pending;
   longint      axi_side_edge;
   logic [31:0] axi_side_data;
+  logic [1:0]  axi_side_resp;
+  logic [11:0] axi_side_address;
+  int          axi_side_delay;      // read after the write by this many cycles, or before it if negative
+  int          axi_side_wait;
+  logic        axi_side_issued;
 
   // Transfers taken and not yet answered, counted from the handshakes
   int          seen_addresses;
@@ -476,12 +499,15 @@ module ipse_tb;
   localparam int OP_RAW_WRITE = 3;
   localparam int OP_RAW_READ  = 4;
   localparam int OP_OVERLAP   = 5;
+  localparam int OP_PAIR      = 6;
 
   logic         sw_busy;
   logic         sw_request;
   logic         sw_done;
   int           sw_op;
   logic [11:0]  sw_address;
+  logic [11:0]  sw_read_address;
+  int           sw_delay;
   logic [31:0]  sw_data;
   logic [3:0]   sw_strobes;
   int           sw_table;
@@ -593,6 +619,8 @@ module ipse_tb;
     cipher_delay_max = 40;
     cipher_gap_percent = 0;
     cipher_hold_all = 1'b0;
+    cipher_hold_flush = 1'b0;
+    flush_passes = 0;
     cipher_tokens = 0;
     for (int i = 0; i < SAS; i++) begin
       sa_hold[i] = 1'b0;
@@ -624,6 +652,16 @@ module ipse_tb;
     pa_count = 0;
     pa_next_id = 1;
     cw_count = 0;
+    p2w_open = 1'b0;
+    p2w_sa = '0;
+    p2w_word = '0;
+    p2w_issue = 0;
+    p2w_resp = 0;
+    p2w_applied = 1'b0;
+    p2w_split = 0;
+    p2w_before = 0;
+    p2w_after = 0;
+    p2w_close = 0;
     outer_pending = 1'b0;
     outer_switched = 1'b0;
     outer_resp = 0;
@@ -666,6 +704,8 @@ module ipse_tb;
     p2_candidate_edge = 0;
     p1_access_active = 1'b0;
     p2_access_active = 1'b0;
+    p1_bubbles = 0;
+    p1_bubbles_allowed = 1;
     p1_busy_until = 0;
     p2_busy_until = 0;
     meas_on = 1'b0;
@@ -726,6 +766,11 @@ module ipse_tb;
     axi_side_pending = 1'b0;
     axi_side_edge = 0;
     axi_side_data = '0;
+    axi_side_resp = '0;
+    axi_side_address = ADDR_STATUS;
+    axi_side_delay = 0;
+    axi_side_wait = 0;
+    axi_side_issued = 1'b0;
     axi_issue_edge = 0;
     axi_resp_edge = 0;
     command_issue_edge = 0;
@@ -735,6 +780,7 @@ module ipse_tb;
     hook_index = 0;
     hook_way = 0;
     hook_write = 1'b0;
+    hook_racing = 1'b0;
     hook_word = '0;
     hook_id = 0;
     for (int i = 0; i < EVENTS; i++) begin
@@ -1037,9 +1083,9 @@ module ipse_tb;
     logic [511:0] beat;
     logic [103:0] key;
     int p;
-    pass1_result_t candidate [0:3];
-    logic [127:0] candidate_ctx [0:3];
-    logic candidate_new [0:3];
+    pass1_result_t candidate [0:5];
+    logic [127:0] candidate_ctx [0:5];
+    logic candidate_new [0:5];
     int count;
     logic [128:0] lookup;
     logic [127:0] policy;
@@ -1078,6 +1124,13 @@ module ipse_tb;
         candidate_ctx[count] = sa_context;
         candidate_new[count] = variant == 1;
         count = count + 1;
+        // A racing window write is seen by pass 1 once it is in the bank or a write buffer
+        if (p2w_open && sa == p2w_sa && pk_accept[s] >= p2w_issue) begin
+          candidate[count] = pass1_evaluate(beat, 1'b1, policy, sa_context, p2w_word);
+          candidate_ctx[count] = sa_context;
+          candidate_new[count] = variant == 1;
+          count = count + 1;
+        end
         candidate[count] = pass1_evaluate(beat, 1'b1, policy, sa_context, inbound_upper(number, sa));
       end else begin
         candidate[count] = pass1_evaluate(beat, lookup[128], policy, sa_context, sa_sequence);
@@ -1194,6 +1247,83 @@ module ipse_tb;
     pk_p2_state[s] = 2'd2;
   endfunction
 
+  // The write goes before the first packet whose beat shows the written window, and at the latest
+  // before the first packet whose completion came after its response
+  function automatic void p2w_start(input logic [9:0] sa, input logic [127:0] word);
+    if (p2w_open) begin
+      fail("bench: a second racing window write while one is open");
+    end
+    p2w_open = 1'b1;
+    p2w_sa = sa;
+    p2w_word = word;
+    p2w_issue = edge_number;
+    p2w_resp = 64'h7FFF_FFFF_FFFF_FFFF;
+    p2w_applied = 1'b0;
+    p2w_split = 0;
+    p2w_before = 0;
+    p2w_after = 0;
+    p2w_close = 0;
+  endfunction
+
+  function automatic void p2w_answer(input logic okay);
+    if (!p2w_open) begin
+      return;
+    end
+    if (!okay) begin
+      if (p2w_applied) begin
+        fail("window write answered SLVERR but packets saw its window");
+      end
+      p2w_open = 1'b0;
+      return;
+    end
+    p2w_resp = edge_number;
+  endfunction
+
+  function automatic void p2w_place(input int unsigned number, input logic must_be_exception);
+    int s;
+    logic [63:0] sequence_number;
+    logic [3:0] old_reason;
+    logic [3:0] new_reason;
+    logic apply;
+    s = slot(number);
+    sequence_number = pk_desc[s][194:131];
+    old_reason = pass2_reason(1'b0, pk_cpl_icv[s], 1'b1, sequence_number, sequence_word[p2w_sa]);
+    new_reason = pass2_reason(1'b0, pk_cpl_icv[s], 1'b1, sequence_number, p2w_word);
+    apply = pk_cpl_edge[s] > p2w_resp;
+    if (pk_obs2[s] && pk_obs2_meta[s][3:0] != old_reason && pk_obs2_meta[s][3:0] == new_reason) begin
+      apply = 1'b1;
+    end
+    if (!pk_obs2[s] && must_be_exception && old_reason == REASON_NONE && new_reason != REASON_NONE) begin
+      apply = 1'b1;
+    end
+    if (!apply) begin
+      p2w_before = p2w_before + 1;
+      if (!pk_obs2[s] || pk_obs2_edge[s] > p2w_issue) begin
+        p2w_close = p2w_close + 1;
+      end
+      return;
+    end
+    if (pk_obs2[s] && pk_obs2_edge[s] < p2w_issue) begin
+      fail($sformatf("packet %0d of SA %0d left pass 2 before the window write was issued but saw its window",
+                     number, p2w_sa));
+    end
+    sequence_word[p2w_sa] = p2w_word;
+    p2w_applied = 1'b1;
+    p2w_split = number;
+  endfunction
+
+  // After the drain, a write that no packet showed lies after all of them
+  function automatic void p2w_settle();
+    if (!p2w_open) begin
+      return;
+    end
+    if (!p2w_applied) begin
+      sequence_word[p2w_sa] = p2w_word;
+    end
+    window_seen[p2w_sa] = sequence_word[p2w_sa];
+    p2w_open = 1'b0;
+  endfunction
+
   function automatic void evaluate_pass2(input int unsigned number, input logic must_be_exception);
     int s;
     logic [9:0] sa;
@@ -1211,6 +1341,15 @@ module ipse_tb;
       fail($sformatf("queue %0d: a later packet left pass 2 before packet %0d had its completion", sa[4:0], number));
       pk_p2_state[s] = 2'd2;
       return;
+    end
+    if (p2w_open && !p2w_applied && sa == p2w_sa) begin
+      p2w_place(number, must_be_exception);
+    end
+    if (p2w_open && p2w_applied && sa == p2w_sa) begin
+      p2w_after = p2w_after + 1;
+      if (pk_cpl_edge[s] <= p2w_resp) begin
+        p2w_close = p2w_close + 1;
+      end
     end
     window = sequence_word[sa];
     plain = pass2_reason(1'b0, pk_cpl_icv[s], dir, sequence_number, window);
@@ -1320,7 +1459,7 @@ module ipse_tb;
 
   function automatic logic cipher_eligible(input int index, input longint oldest);
     if (ci_kind[index] == ENTRY_FLUSH) begin
-      return ci_order[index] == oldest;
+      return ci_order[index] == oldest && (!cipher_hold_flush || flush_passes > 0);
     end
     if (ci_kind[index] == ENTRY_PACKET && (cipher_hold_all || sa_hold[ci_sa[index]])) begin
       return 1'b0;
@@ -1538,7 +1677,8 @@ module ipse_tb;
       return;
     end
     if (ci_kind[index] == ENTRY_FLUSH) begin
-      if (ci_era[index] == era && core_state == CORE_FLUSH) begin
+      // The flush of an earlier reset is taken too when it carries the current epoch
+      if (ci_cpl[index][127] == epoch && core_state == CORE_FLUSH) begin
         core_state = CORE_RUN;
         flush_cpl_edge = edge_number;
         rx_ready_seen = 1'b0;
@@ -1736,6 +1876,7 @@ module ipse_tb;
     end
     pa_count = 0;
     cw_count = 0;
+    p2w_open = 1'b0;
     outer_pending = 1'b0;
     race_count = 0;
     beat_log_count = 0;
@@ -1818,7 +1959,8 @@ module ipse_tb;
         fail("rx_ready did not rise after the flush completion");
       end
     end
-    if (core_state != CORE_RUN && core_state != CORE_RESET && edge_number == core_release_edge + 400) begin
+    if (core_state != CORE_RUN && core_state != CORE_RESET && edge_number == core_release_edge + 400
+        && !cipher_hold_flush) begin
       fail("the core did not finish its sweep and flush within 400 cycles of the reset");
     end
   endfunction
@@ -1864,8 +2006,16 @@ module ipse_tb;
       if (p2_busy()) begin
         last_p2_busy = edge_number;
       end
-      if (core_state == CORE_RUN && edge_even(edge_number) && rx_ready !== 1'b1 && !p1_busy()) begin
-        last_rx_hold = edge_number;
+      // A table access may skip one frame, two for a context write; any further skipped frame is a hold
+      if (core_state == CORE_RUN && edge_even(edge_number) && rx_ready !== 1'b1) begin
+        if (!p1_busy()) begin
+          last_rx_hold = edge_number;
+        end else begin
+          p1_bubbles = p1_bubbles + 1;
+          if (p1_bubbles > p1_bubbles_allowed) begin
+            last_rx_hold = edge_number;
+          end
+        end
       end
       if (rx_fire) begin
         accept_packet();
@@ -1931,6 +2081,9 @@ module ipse_tb;
       if (ci_current >= 0) begin
         if (cipher_order == ORDER_REGULAR) begin
           cipher_tokens = cipher_tokens - 1;
+        end
+        if (ci_kind[ci_current] == ENTRY_FLUSH && cipher_hold_flush) begin
+          flush_passes = flush_passes - 1;
         end
         cpl_valid <= 1'b1;
         cpl_data <= ci_cpl[ci_current];
@@ -2086,6 +2239,7 @@ module ipse_tb;
     axi_finished = 1'b1;
     axi_state = AXI_IDLE;
     if (!completed) begin
+      axi_side_pending = 1'b0;
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
       axi_bready <= 1'b0;
@@ -2132,10 +2286,12 @@ module ipse_tb;
               default: ;
             endcase
             if (axi_overlap) begin
-              axi_address_delay = 0;
-              axi_data_delay = 0;
-              axi_araddr <= ADDR_STATUS;
-              axi_arvalid <= 1'b1;
+              axi_address_delay = axi_side_delay < 0 ? -axi_side_delay : 0;
+              axi_data_delay = axi_address_delay;
+              axi_side_wait = 0;
+              axi_side_issued = axi_side_delay <= 0;
+              axi_araddr <= axi_side_address;
+              axi_arvalid <= axi_side_issued;
               axi_rready <= 1'b1;
               axi_side_pending = 1'b1;
             end
@@ -2147,6 +2303,8 @@ module ipse_tb;
             if (table_hook()) begin
               if (hook_table == TABLE_CONTEXT || hook_table == TABLE_SEQ_OUT) begin
                 p1_access_active = 1'b1;
+                p1_bubbles = 0;
+                p1_bubbles_allowed = (hook_table == TABLE_CONTEXT && hook_write) ? 2 : 1;
               end
               if (hook_table == TABLE_SEQ_IN || hook_table == TABLE_COUNTER) begin
                 p2_access_active = 1'b1;
@@ -2176,6 +2334,9 @@ module ipse_tb;
           if (table_hook() && hook_table <= TABLE_SEQ_OUT) begin
             hook_id = pending_issue(hook_table, hook_index, hook_way, hook_write, hook_word, sent);
           end
+          if (table_hook() && hook_table == TABLE_SEQ_IN && hook_write && hook_racing) begin
+            p2w_start(10'(hook_index), hook_word);
+          end
           axi_wait = 0;
           if (axi_response_delay == 0) begin
             axi_bready <= 1'b1;
@@ -2189,6 +2350,9 @@ module ipse_tb;
           axi_bready <= 1'b0;
           if (table_hook() && hook_table <= TABLE_SEQ_OUT) begin
             pending_response(hook_id, axi_bresp == RESP_OKAY, sent, edge_number);
+          end
+          if (table_hook() && hook_table == TABLE_SEQ_IN && hook_write && hook_racing) begin
+            p2w_answer(axi_bresp == RESP_OKAY);
           end
           access_ended();
           if (!(axi_overlap && axi_side_pending)) begin
@@ -2230,6 +2394,11 @@ module ipse_tb;
 
     // READ BESIDE A WRITE
     if (axi_overlap && axi_side_pending && axi_state != AXI_IDLE) begin
+      axi_side_wait = axi_side_wait + 1;
+      if (!axi_side_issued && axi_side_wait >= axi_side_delay) begin
+        axi_side_issued = 1'b1;
+        axi_arvalid <= 1'b1;
+      end
       if (axi_arvalid && axi_arready === 1'b1) begin
         axi_arvalid <= 1'b0;
       end
@@ -2237,6 +2406,7 @@ module ipse_tb;
         axi_side_pending = 1'b0;
         axi_side_edge = edge_number;
         axi_side_data = axi_rdata;
+        axi_side_resp = axi_rresp;
         axi_rready <= 1'b0;
       end
     end
@@ -2276,17 +2446,59 @@ module ipse_tb;
     done = axi_completed;
   endtask
 
-  // A table command with a STATUS read issued beside it; the read must wait for the response
+  // A table command with a STATUS read issued beside it. Either may go first, but the read must never
+  // see the table access in progress.
   task automatic do_overlap(input logic [31:0] command);
+    axi_side_address = ADDR_STATUS;
+    axi_side_delay = 0;
     axi_request(1'b0, 1'b1, ADDR_TABLE_CMD, command, 4'hF);
     if (!axi_completed || axi_side_pending) begin
       fail("a read issued beside a table command never completed");
-    end else if (axi_side_edge < axi_resp_edge) begin
-      fail("a read was answered before the table command that came first");
     end else if (axi_side_data != 32'h1) begin
       fail($sformatf("STATUS read %h beside a table command", axi_side_data));
     end else if (axi_result_resp != RESP_OKAY) begin
       fail("table read command answered SLVERR with a read waiting beside it");
+    end
+  endtask
+
+  // A write and a read presented together or a few cycles apart. Either may go first, so the read
+  // returns the register as it was before the write or after it.
+  task automatic do_pair(input logic [11:0] write_address, input logic [31:0] data, input logic [3:0] strobes,
+                         input logic [11:0] read_address, input int delay);
+    logic [32:0] old_value;
+    logic [32:0] new_value;
+    logic [1:0] expected;
+    int ready;
+    old_value = register_read(read_address, ready_now);
+    axi_side_address = read_address;
+    axi_side_delay = delay;
+    axi_request(1'b0, 1'b1, write_address, data, strobes);
+    axi_side_address = ADDR_STATUS;
+    axi_side_delay = 0;
+    if (!axi_completed) begin
+      return;
+    end
+    if (axi_side_pending) begin
+      fail($sformatf("a read of %h issued beside a write of %h never completed", read_address, write_address));
+      return;
+    end
+    ready = readiness(axi_issue_edge, axi_resp_edge);
+    expected = register_resp(write_address, 1'b1, ready == 1, data, strobes);
+    if (!response_ok(axi_result_resp, expected, ready, write_address)) begin
+      fail($sformatf("write of %h to %h beside a read answered %0d, expected %0d", data, write_address,
+                     axi_result_resp, expected));
+    end
+    if (axi_result_resp == RESP_OKAY) begin
+      register_write(write_address, data, strobes);
+    end
+    new_value = register_read(read_address, ready_now);
+    expected = register_resp(read_address, 1'b0, ready == 1, '0, 4'h0);
+    if (!response_ok(axi_side_resp, expected, ready, read_address)) begin
+      fail($sformatf("read of %h beside a write answered %0d, expected %0d", read_address, axi_side_resp, expected));
+    end else if (axi_side_resp == RESP_OKAY && old_value[32] && new_value[32] && axi_side_data != old_value[31:0]
+                 && axi_side_data != new_value[31:0]) begin
+      fail($sformatf("read of %h beside a write of %h to %h gave %h, neither %h nor %h", read_address, data,
+                     write_address, axi_side_data, old_value[31:0], new_value[31:0]));
     end
   endtask
 
@@ -2423,6 +2635,7 @@ module ipse_tb;
     hook_way = way;
     hook_write = write;
     hook_word = word;
+    hook_racing = racing;
     hook_id = -1;
     start_era = era;
     axi_write_now(ADDR_TABLE_CMD, command, strobes, resp, done);
@@ -2444,6 +2657,8 @@ module ipse_tb;
     if (write && table_number >= TABLE_SEQ_IN) begin
       if (racing && table_number == TABLE_COUNTER) begin
         race_log(index, 1'b1, word[63:0]);
+      end else if (racing && table_number == TABLE_SEQ_IN) begin
+        // placed among the pops by p2w_place
       end else begin
         table_write(table_number, index, way, word);
         if (table_number == TABLE_SEQ_IN) begin
@@ -2490,6 +2705,8 @@ module ipse_tb;
     sw_done = 1'b0;
     sw_op = OP_READ;
     sw_address = '0;
+    sw_read_address = '0;
+    sw_delay = 0;
     sw_data = '0;
     sw_strobes = '0;
     sw_table = 0;
@@ -2517,6 +2734,7 @@ module ipse_tb;
         end
         OP_RAW_WRITE: axi_write_now(sw_address, sw_data, sw_strobes, sw_resp, sw_completed);
         OP_OVERLAP: do_overlap(sw_data);
+        OP_PAIR: do_pair(sw_address, sw_data, sw_strobes, sw_read_address, sw_delay);
         default: axi_read_now(sw_address, sw_read_data, sw_resp, sw_completed);
       endcase
       sw_done = 1'b1;
@@ -2583,6 +2801,18 @@ module ipse_tb;
     data = sw_read_data;
     resp = sw_resp;
     done = sw_completed;
+  endtask
+
+  task automatic pair_access(input logic [11:0] write_address, input logic [31:0] data, input logic [3:0] strobes,
+                             input logic [11:0] read_address, input int delay);
+    sw_lock();
+    sw_op = OP_PAIR;
+    sw_address = write_address;
+    sw_data = data;
+    sw_strobes = strobes;
+    sw_read_address = read_address;
+    sw_delay = delay;
+    sw_run();
   endtask
 
   task automatic overlap_read_during_write(input logic [31:0] command);
@@ -2741,6 +2971,7 @@ module ipse_tb;
     desc_mode = READY_HIGH;
     fwd_mode = READY_HIGH;
     cipher_hold_all = 1'b0;
+    cipher_hold_flush = 1'b0;
     source_on = 1'b1;
     for (int i = 0; i < SAS; i++) begin
       sa_hold[i] = 1'b0;

@@ -127,6 +127,7 @@
         0: sa = (i % 2 == 0) ? 10'd3 : 10'd130;
         3: sa = 10'd130;
         4: sa = 10'd3;
+        5: sa = (i % 2 == 0) ? 10'd129 : 10'd0;
         1: begin
           if (i % 32 == 0) begin
             /*verilator unroll_disable*/
@@ -151,6 +152,17 @@
     if (meas_rx_end > meas_rx_start && meas_fwd_end > meas_fwd_start) begin
       pass1 = (count - 800) * 1000.0 / (meas_rx_end - meas_rx_start);
       pass2 = (count - 800) * 1000.0 / (meas_fwd_end - meas_fwd_start);
+      // A single tunnel keeps one packet every two cycles on both passes, so no slot may be lost
+      if (pattern == 0 || pattern >= 3) begin
+        if (meas_rx_end - meas_rx_start != 2 * (count - 800)) begin
+          fail($sformatf("workload %s: pass 1 lost %0d slots in the steady state", name,
+                         (meas_rx_end - meas_rx_start) / 2 - (count - 800)));
+        end
+        if (meas_fwd_end - meas_fwd_start != 2 * (count - 800)) begin
+          fail($sformatf("workload %s: pass 2 lost %0d slots in the steady state", name,
+                         (meas_fwd_end - meas_fwd_start) / 2 - (count - 800)));
+        end
+      end
     end else begin
       fail($sformatf("workload %s: no steady-state window was measured", name));
     end
@@ -159,8 +171,8 @@
 
   // R1 single tunnel both directions, R3 paired order, random spread
   task automatic test_workload();
-    real pass1 [0:4];
-    real pass2 [0:4];
+    real pass1 [0:5];
+    real pass2 [0:5];
     real worst1;
     real worst2;
     int unsigned count;
@@ -169,6 +181,7 @@
     start_block(8, 8);
     configure_sa(3, 1'b0, 1'b1, '0);
     configure_sa(130, 1'b1, 1'b1, '0);
+    configure_sa(129, 1'b1, 1'b0, '0);
     /*verilator unroll_disable*/
     for (int sa = 64; sa < 96; sa++) begin
       configure_sa(10'(sa), ((sa >> 2) % 4) == 3, 1'b1, '0);
@@ -182,15 +195,17 @@
     cipher_window = 6;
     cipher_delay_min = 24;
     cipher_delay_max = 24;
+    // R1 tunnels with their two SAs in different banks
     workload_case("tunnel", 0, count, pass1[0], pass2[0]);
     workload_case("random", 1, count, pass1[1], pass2[1]);
     workload_case("paired", 2, count, pass1[2], pass2[2]);
     workload_case("inbound tunnel", 3, count / 2, pass1[3], pass2[3]);
     workload_case("outbound tunnel", 4, count / 2, pass1[4], pass2[4]);
+    workload_case("tunnel in banks 1 and 0", 5, count / 2, pass1[5], pass2[5]);
     worst1 = pass1[0];
     worst2 = pass2[0];
     /*verilator unroll_disable*/
-    for (int i = 1; i < 5; i++) begin
+    for (int i = 1; i < 6; i++) begin
       if (pass1[i] < worst1) begin
         worst1 = pass1[i];
       end
@@ -207,6 +222,7 @@
     check_all_sas();
     check_sa_words(3);
     check_sa_words(130);
+    check_sa_words(129);
   endtask
 
   // LATENCY
@@ -500,7 +516,17 @@
     end
     check_word(TABLE_CONTEXT, 10);
 
-    // A READ WAITS FOR THE RESPONSE OF A TABLE COMMAND
+    // READS AND WRITES PRESENTED TOGETHER
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 24; i++) begin
+      pair_access(i % 4 == 3 ? ADDR_OUTER : ADDR_TABLE_DATA + 12'(4 * (i % 4)), random32(), 4'(random32()),
+                  i % 2 == 0 ? ADDR_OUTER : ADDR_TABLE_DATA + 12'(4 * ((i / 2) % 4)), i % 7 - 3);
+    end
+    pair_access(ADDR_ID, 32'h0, 4'hF, ADDR_ID, 0);
+    pair_access(12'h030, 32'h0, 4'hF, ADDR_STATUS, 1);
+    reg_write(ADDR_OUTER, 32'h0000_0040, 4'hF);
+
+    // A READ BESIDE A TABLE COMMAND
     overlap_read_during_write({13'b0, 3'd0, 1'b0, 3'(TABLE_CONTEXT), 2'b00, 10'd13});
     table_read_result(TABLE_CONTEXT, context_word[13]);
     /*verilator unroll_disable*/
@@ -519,6 +545,58 @@
       if (reason_seen[code] == 0) begin
         fail($sformatf("no beat with reason code %0d was seen", code));
       end
+    end
+  endtask
+
+  // A forward hit in pass 1 must not keep an inbound window that pass 2 has since moved. Each replay
+  // repeats a number whose beat left about 60 cycles earlier and must fail the pre-check.
+  task automatic stale_precheck_stream(input logic [9:0] sa);
+    int unsigned numbers [0:399];
+    logic [31:0] lows [0:399];
+    int unsigned replay [0:31];
+    int unsigned original [0:31];
+    int replays;
+    int exercised;
+    int unsigned number;
+    int s;
+    replays = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 400; i++) begin
+      if (i == 40 || (i > 40 && i % 16 == 0)) begin
+        original[replays] = numbers[i == 40 ? 0 : i - 30];
+        lows[i] = lows[i == 40 ? 0 : i - 30];
+        numbers[i] = push_inbound_number(sa, lows[i], 1'b1);
+        replay[replays] = numbers[i];
+        replays = replays + 1;
+      end else begin
+        numbers[i] = push_for_sa(sa);
+        lows[i] = sa_next_seq[sa][31:0] - 32'd1;
+      end
+    end
+    drain();
+    /*verilator unroll_disable*/
+    for (int i = 2; i < 400; i++) begin
+      if (pk_accept[slot(numbers[i])] != pk_accept[slot(numbers[i-1])] + 2) begin
+        fail($sformatf("inbound stream of SA %0d lost a pass-1 slot at packet %0d", sa, numbers[i]));
+        break;
+      end
+    end
+    exercised = 0;
+    /*verilator unroll_disable*/
+    for (int r = 0; r < replays; r++) begin
+      s = slot(replay[r]);
+      number = original[r];
+      if (pk_obs2[slot(number)] && pk_obs2_edge[slot(number)] < pk_accept[s]) begin
+        exercised = exercised + 1;
+        if (pk_out[s] != OUT_BEAT || pk_exc_meta[s][3:0] != REASON_REPLAY_PRECHECK) begin
+          fail($sformatf("replay %0d of packet %0d on SA %0d was not stopped by the pre-check", replay[r], number, sa));
+        end
+      end
+    end
+    $display("stale pre-check: %0d of %0d replays on SA %0d came after the beat of their original", exercised, replays,
+             sa);
+    if (exercised < replays) begin
+      fail("stale pre-check: a replay came before the beat of its original");
     end
   endtask
 
@@ -623,6 +701,18 @@
     drain();
     default_modes();
 
+    // STALE PRE-CHECK, WITHOUT AND WITH ESN ACROSS 2^32
+    configure_sa(60, 1'b1, 1'b0, '0);
+    configure_sa(61, 1'b1, 1'b1, {64'h0000_0000_FFFF_FF00, 64'b0});
+    cipher_order = ORDER_OLDEST;
+    cipher_delay_min = 2;
+    cipher_delay_max = 6;
+    stale_precheck_stream(60);
+    stale_precheck_stream(61);
+    check_word(TABLE_SEQ_IN, 60);
+    check_word(TABLE_SEQ_IN, 61);
+    default_modes();
+
     // OUTBOUND COUNTER PAST 32 AND 64 BITS
     /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) begin
@@ -645,6 +735,64 @@
     check_sa_words(20);
     check_counters();
     check_all_sas();
+  endtask
+
+  // Table 3 writes a far higher window top while packets of the SA pop, held in the cipher model
+  // and let go at a random time before the command, or arriving at full rate. Packets popped before the write move the
+  // old window and those after it meet REPLAY, so the beats show where the write went in, and the
+  // word read afterwards must be exactly the written one.
+  task automatic window_write_race(input logic [9:0] sa, input int rounds);
+    int unsigned last;
+    int unsigned first;
+    logic [63:0] top;
+    logic [127:0] written;
+    logic [1:0] resp;
+    logic streaming;
+    int split_rounds;
+    split_rounds = 0;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < rounds; round++) begin
+      top = sequence_word[sa][127:64];
+      sa_next_seq[sa] = top + 64'd1;
+      streaming = round % 3 == 2;
+      sa_hold[sa] = !streaming;
+      first = pushed;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < (streaming ? 70 : 40); i++) begin
+        last = push_for_sa(sa);
+      end
+      if (streaming) begin
+        wait_sent(first + 4);
+      end else begin
+        wait_descriptors(last);
+      end
+      written = {top + 64'd5000, random32(), random32()};
+      table_stage(written);
+      sa_hold[sa] = 1'b0;
+      wait_edges(streaming ? 0 : random_range(0, 90));
+      table_issue(TABLE_SEQ_IN, sa, 0, 1'b1, 1'b1, 4'hF, unused_word, resp);
+      if (resp != RESP_OKAY) begin
+        fail("racing window write answered SLVERR");
+      end
+      drain();
+      if (p2w_before > 0 && p2w_after > 0 && p2w_close > 0) begin
+        split_rounds = split_rounds + 1;
+      end
+      $display("window write %0d on SA %0d: %0d packets before it and %0d after, %0d of them left open by the timing",
+               round, sa, p2w_before, p2w_after, p2w_close);
+      p2w_settle();
+      check_word(TABLE_SEQ_IN, sa);
+    end
+    sa_next_seq[sa] = sequence_word[sa][127:64] + 64'd1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 20; i++) begin
+      void'(push_for_sa(sa));
+    end
+    drain();
+    check_word(TABLE_SEQ_IN, sa);
+    if (split_rounds < rounds / 2) begin
+      fail($sformatf("only %0d of %0d window writes fell between racing packets", split_rounds, rounds));
+    end
   endtask
 
   // R5, R8, S5: TABLE ACCESSES RACING A FULL-RATE TUNNEL
@@ -714,6 +862,13 @@
     if (placed_by_packets == 0) begin
       fail("no table write was seen to fall between packets of its SA");
     end
+
+    // INBOUND WINDOW WRITES RACING THEIR SA
+    configure_sa(46, 1'b1, 1'b0, {64'd2000, 64'b0});
+    cipher_delay_min = 4;
+    cipher_delay_max = 12;
+    window_write_race(46, 12);
+    check_counters();
   endtask
 
   // R7, S2: SA REWRITTEN WITH PACKETS IN THE CIPHER
@@ -875,6 +1030,16 @@
     reg_read(ADDR_OUTER, value);
     reg_write(ADDR_OUTER, 32'h0000_1111, 4'hF);
     table_issue(TABLE_CONTEXT, 80, 0, 1'b0, 1'b0, 4'hF, unused_word, unused_resp);
+
+    // Check order while the core is not ready: address, then readiness, then strobes and fields
+    reg_write(ADDR_OUTER, 32'h0000_2222, 4'h0);
+    reg_write(ADDR_TABLE_CMD, {13'b0, 3'd7, 1'b1, 3'd6, 12'd0}, 4'h0);
+    reg_write(ADDR_REASON, 32'h0, 4'h0);
+    reg_write(ADDR_ID, 32'h0, 4'h0);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF);
+    reg_write(12'h006, 32'h0, 4'h0);
+    reg_read(12'h005, value);
+    reg_read(12'h030, value);
   endtask
 
   task automatic core_reset_in_traffic(input int cycles);
@@ -895,6 +1060,146 @@
     end
     drain();
     configure_reset_set();
+  endtask
+
+  task automatic core_reset_until_flush(input int cycles);
+    longint start;
+    pulse_core_reset(cycles, 0.5);
+    start = edge_number;
+    while (!flush_seen) begin
+      wait_edges(1);
+      if (edge_number - start > 2000) begin
+        fail("no flush descriptor after a core reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic fresh_core();
+    pulse_core_reset(4, 0.5);
+    wait_ready();
+    configure_reset_set();
+  endtask
+
+  function automatic string tag_text(input int unsigned number);
+    return $sformatf("%0d.%0d", pk_desc[slot(number)][255], pk_desc[slot(number)][254:248]);
+  endfunction
+
+  // R6 epoch alone fails after two resets: a completion held through both must not match a new packet
+  task automatic held_completion_two_resets();
+    int unsigned old_packet;
+    int unsigned new_packet;
+    fresh_core();
+    sa_hold[80] = 1'b1;
+    old_packet = push_outbound(80, 1'b1);
+    wait_descriptors(old_packet);
+    cipher_hold_flush = 1'b1;
+    core_reset_until_flush(6);
+    core_reset_until_flush(5);
+    sa_hold[80] = 1'b0;
+    cipher_hold_flush = 1'b0;
+    wait_ready();
+    configure_reset_set();
+    new_packet = push_outbound(80, 1'b1);
+    wait_output(new_packet);
+    $display("two resets: held packet had tag %s, the first new packet took %s", tag_text(old_packet),
+             tag_text(new_packet));
+    drain();
+    check_counters();
+    if (event_total[EVENT_CPL_DROPPED] != 2) begin
+      fail($sformatf("%0d completions dropped after two resets, expected the held packet and the first flush",
+                     event_total[EVENT_CPL_DROPPED]));
+    end
+  endtask
+
+  // Without the stray-flush rule the third flush matches the packet that holds tag 0 of its epoch
+  task automatic stray_flushes_three_resets();
+    int unsigned old_packet;
+    int unsigned last;
+    int unsigned first;
+    longint start;
+    fresh_core();
+    sa_hold[80] = 1'b1;
+    old_packet = push_outbound(80, 1'b1);
+    wait_descriptors(old_packet);
+    cipher_hold_flush = 1'b1;
+    flush_passes = 0;
+    core_reset_until_flush(4);
+    core_reset_until_flush(4);
+    core_reset_until_flush(4);
+    sa_hold[80] = 1'b0;
+    start = edge_number;
+    while (ci_count != 3) begin
+      wait_edges(1);
+      if (edge_number - start > 2000) begin
+        fail("the held packet did not leave the cipher model");
+        finish_run();
+      end
+    end
+
+    // First flush, of the current epoch, ends the recovery
+    flush_passes = 1;
+    wait_ready();
+    configure_reset_set();
+    sa_hold[80] = 1'b1;
+    sa_hold[82] = 1'b1;
+    first = pushed;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      last = push_for_sa(10'(80 + 2 * (i % 2)));
+    end
+    wait_descriptors(last);
+    $display("three resets: first packet after the flush took tag %s, the last flush carries %0d.0", tag_text(first),
+             epoch);
+
+    // Second and third flushes return while those packets hold their tags
+    flush_passes = 2;
+    start = edge_number;
+    while (ci_count != 6) begin
+      wait_edges(1);
+      if (edge_number - start > 2000) begin
+        fail("the stray flushes did not leave the cipher model");
+        finish_run();
+      end
+    end
+    wait_edges(20);
+    cipher_hold_flush = 1'b0;
+    push_reset_traffic(100);
+    drain();
+    check_counters();
+    if (event_total[EVENT_CPL_DROPPED] != 3) begin
+      fail($sformatf("%0d completions dropped after three resets, expected the held packet and two flushes",
+                     event_total[EVENT_CPL_DROPPED]));
+    end
+  endtask
+
+  // Test mode gives no retiming, so the AXI4-Lite side must refuse transfers from the edge after
+  // its reset input falls
+  task automatic test_mode_axi_resets();
+    logic [31:0] value;
+    scan_mode = 1'b1;
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset < 24; offset++) begin
+      fork
+        begin
+          case (offset % 4)
+            0: reg_read(ADDR_OUTER, value);
+            1: reg_write(ADDR_TABLE_DATA + 12'h8, random32(), 4'hF);
+            2: reg_read(ADDR_ID, value);
+            default: reg_write(ADDR_STATUS, random32(), 4'hF);
+          endcase
+        end
+        begin
+          wait_edges(offset);
+          pulse_axi_reset(4, 0.15 + 0.2 * (offset % 4));
+        end
+      join
+      table_data_known = '0;
+      wait_edges(8);
+      expect_read(ADDR_ID, ID_VALUE);
+    end
+    scan_mode = 1'b0;
+    wait_edges(8);
   endtask
 
   task automatic test_reset();
@@ -1035,7 +1340,12 @@
     check_counters();
     check_sa_words(82);
 
+    // PROTOCOL MODEL TRACES
+    held_completion_two_resets();
+    stray_flushes_three_resets();
+
     // TEST MODE, RESETS STRAIGHT FROM THEIR PORTS
+    test_mode_axi_resets();
     scan_mode = 1'b1;
     push_reset_traffic(200);
     wait_edges(random_range(50, 150));
@@ -1059,9 +1369,11 @@
     logic [1:0] resp;
     logic [31:0] data;
     logic done;
-    old_word = context_word[70];
     new_word = context_for(random32(), random32(), random32(), 1'b1, 1'b0, 1'b1);
     table_stage(new_word);
+    // The model applies the previous context write a few cycles after its response, so the
+    // old word is taken only after the staging writes.
+    old_word = context_word[70];
     /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       expect_read(ADDR_TABLE_DATA + 12'(4*i), new_word[32*i +: 32]);
@@ -1209,6 +1521,21 @@
     cipher_delay_min = 5;
     cipher_delay_max = 200;
     push_mixed(1200, bypass_key);
+    drain();
+
+    // POLICY READS WHILE PASS 1 HOLDS
+    // Each read returns one set of one way, with valid and empty ways alike
+    desc_mode = READY_RANDOM;
+    desc_percent = 40;
+    fwd_mode = READY_RANDOM;
+    fwd_percent = 60;
+    push_mixed(900, bypass_key);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 48; i++) begin
+      table_read_word(TABLE_POLICY, policy_set(sa_key[90 + random_range(0, 7)]) ^ 8'(i % 3 == 0 ? random32() : 0),
+                      random_range(0, WAYS - 1), unused_word);
+      wait_edges(random_range(0, 9));
+    end
     drain();
 
     // LONG STALLS
