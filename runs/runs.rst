@@ -48,3 +48,13 @@ beside this file.
      - not run
      - 10,242
      - ``r03_place_three_ways.rst``
+   * - R04
+     - 42a299f, clean checkout
+     - global placement (CI)
+     - -438
+     - -232.2
+     - not run
+     - not run
+     - not run
+     - 10,213
+     - ``r04_ci_clean_checkout.rst``

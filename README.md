@@ -21,12 +21,12 @@ still open. `signoff/pending` lists every open item with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 0.833 ns | WNS -297 ps at global placement | R03 |
+| core clock, SS 0.63 V 100 C | 0.833 ns | WNS -438 ps, TNS -232 ns at global placement | R04 |
 | pass-1 throughput | 496 per 1,000 cycles | 499.4 | bench `workload` |
 | pass-2 throughput | 496 per 1,000 cycles | 499.4 | bench `workload` |
 | pass-1 latency | 9 cycles | 8 | bench `latency` |
 | pass-2 latency | 7 cycles | 7 | bench `latency` |
-| utilization at floorplan | 52% | 52.09% over the L | R03 |
+| utilization at floorplan | 52% | 52.09% over the L (W 189.54 um) | R04 |
 | cells | about 50,000 (ceiling 100,000) | 57,978 at synthesis | R01 |
 | SLVT share | 28% of cells | 2.41% of cells at global placement | R03 |
 | hold at FF, IR drop, DRC, LVS | see the specification | not run: no routed database yet | |
