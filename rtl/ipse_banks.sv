@@ -93,6 +93,18 @@ module ipse_banks (
     end
   end
 
+  // PHASE
+  // A local copy of slot_p1 keeps the bank decisions off the block-wide net
+  logic slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot <= 1'b1;
+    end else begin
+      slot <= ~slot_p1;
+    end
+  end
+
   // REQUESTS
   // Pass 1 is sampled at even edges and pass 2 at odd edges, so one SA
   // addresses the banks at any edge.
@@ -105,7 +117,7 @@ module ipse_banks (
   logic [1:0] p2_write_bank;
   logic [1:0] cnt_write_bank;
 
-  assign read_sa        = slot_p1 ? p1_sa : p2_sa;
+  assign read_sa        = slot ? p1_sa : p2_sa;
   assign read_bank      = read_sa[1:0];
   assign read_row       = read_sa[9:2];
   assign p1_bank        = p1_sa[1:0];
@@ -114,21 +126,49 @@ module ipse_banks (
   assign p2_write_bank  = p2_seq_wr_sa[1:0];
   assign cnt_write_bank = p2_cnt_wr_sa[1:0];
 
-  // MERGE REGISTER
-  // Every bank compares its buffers with read_row; the requested bank's
-  // result is registered at the sampling edge, and the data is selected
-  // after the SRAM output in the next cycle. The SRAM selects are kept one-hot
-  // so that the late SRAM word passes a single AND-OR.
+  // MERGE REGISTERS
+  // At the sampling edge each bank registers its newest matching buffer
+  // entry, zero when it has none or is not the bank read, and the SRAM
+  // selects are registered one-hot. The late SRAM word then passes a single
+  // AND-OR. A hit entry cannot change at that edge, because its bank has a
+  // read and so retires nothing, and writes only fill free entries. The SRAM
+  // selects have one copy per half word to keep their nets short; keep stops
+  // synthesis from merging the copies.
   logic [SEQ_ENTRIES-1:0] seq_bank_hit [BANKS];
-  logic [SEQ_ENTRIES-1:0] seq_hit;
+  logic [BANKS-1:0]       seq_read;
+  logic [127:0]           seq_hit_word [BANKS];
+  logic                   seq_hit_clk;
+  logic [BANKS-1:0]       seq_sram_next;
+  logic [BANKS-1:0]       seq_sram_sel_low;
+  logic [BANKS-1:0]       seq_sram_sel_high;
   logic [BANKS-1:0]       bank_sel;
-  logic [BANKS-1:0]       seq_sram_sel;
+
+  clock_gate u_seq_hit_gate (
+    .clk         (clk),
+    .enable      (slot ? p1_req : p2_req),
+    .test_enable (test_enable),
+    .gated_clk   (seq_hit_clk)
+  );
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      seq_sram_next[b] = (read_bank == 2'(b)) & ~(|seq_bank_hit[b]);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    seq_sram_sel_low <= seq_sram_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    seq_sram_sel_high <= seq_sram_next;
+  end
 
   always_ff @(posedge clk) begin
-    seq_hit <= seq_bank_hit[read_bank];
     for (int b = 0; b < BANKS; b++) begin
-      bank_sel[b]     <= read_bank == 2'(b);
-      seq_sram_sel[b] <= (read_bank == 2'(b)) & ~(|seq_bank_hit[read_bank]);
+      bank_sel[b] <= read_bank == 2'(b);
     end
   end
 
@@ -143,26 +183,26 @@ module ipse_banks (
   logic [7:0]       cnt_addr [BANKS];
   logic [127:0]     seq_wdata [BANKS];
   logic [63:0]      cnt_wdata [BANKS];
-  logic [127:0]     seq_buffer_word [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic ctx_access;
     logic ctx_write;
-    logic seq_read;
     logic cnt_read;
     logic seq_p1_write;
     logic seq_p2_write;
     logic cnt_write;
 
-    assign ctx_write    = slot_p1 & p1_req & p1_ctx_wr & (p1_bank == 2'(b));
-    assign ctx_access   = slot_p1 ? p1_req & (p1_ctx_rd | p1_ctx_wr) & (p1_bank == 2'(b))
+    assign ctx_write    = slot & p1_req & p1_ctx_wr & (p1_bank == 2'(b));
+    assign ctx_access   = slot ? p1_req & (p1_ctx_rd | p1_ctx_wr) & (p1_bank == 2'(b))
                                   : p2_req & p2_ctx_rd & (p2_bank == 2'(b));
-    assign seq_read     = slot_p1 ? p1_req & p1_seq_rd & (p1_bank == 2'(b))
+    // Every pass-1 request reads its sequence bank, whether or not the SA
+    // uses the word, so the slot never waits for the SA's forward compare.
+    assign seq_read[b]  = slot ? p1_req & (p1_bank == 2'(b))
                                   : p2_req & p2_seq_rd & (p2_bank == 2'(b));
-    assign cnt_read     = ~slot_p1 & p2_req & p2_cnt_rd & (p2_bank == 2'(b));
-    assign seq_p1_write = slot_p1 & p1_seq_wr & (p1_write_bank == 2'(b));
-    assign seq_p2_write = ~slot_p1 & p2_seq_wr & (p2_write_bank == 2'(b));
-    assign cnt_write    = ~slot_p1 & p2_cnt_wr & (cnt_write_bank == 2'(b));
+    assign cnt_read     = ~slot & p2_req & p2_cnt_rd & (p2_bank == 2'(b));
+    assign seq_p1_write = slot & p1_seq_wr & (p1_write_bank == 2'(b));
+    assign seq_p2_write = ~slot & p2_seq_wr & (p2_write_bank == 2'(b));
+    assign cnt_write    = ~slot & p2_cnt_wr & (cnt_write_bank == 2'(b));
 
     // SEQUENCE WRITE BUFFER
     logic [SEQ_ENTRIES-1:0] seq_valid;
@@ -175,9 +215,10 @@ module ipse_banks (
     logic [7:0]             seq_entry_row [SEQ_ENTRIES];
     logic [127:0]           seq_entry_data [SEQ_ENTRIES];
     logic [7:0]             seq_head_row;
+    logic [7:0]             seq_idle_row;
 
     // A write takes the first free entry of its pass, and the oldest entry
-    // of either pass retires at an edge without a read.
+    // of either pass retires at an edge at which its bank is not read.
     always_comb begin
       for (int e = 0; e < SEQ_ENTRIES; e++) begin
         seq_load[e] = (e < P1_ENTRIES) ? seq_p1_write : seq_p2_write;
@@ -205,7 +246,7 @@ module ipse_banks (
       end
 
       for (int e = 0; e < SEQ_ENTRIES; e++) begin
-        seq_valid_next[e] = (seq_valid[e] & ~(seq_oldest[e] & ~seq_read)) | seq_load[e];
+        seq_valid_next[e] = (seq_valid[e] & ~(seq_oldest[e] & ~seq_read[b])) | seq_load[e];
       end
 
       seq_age_next = seq_age;
@@ -260,9 +301,6 @@ module ipse_banks (
     end
 
     // SEQUENCE COMPARE
-    // The compare sees the buffers as they stand at the sampling edge. A hit
-    // entry cannot change at that edge, because its bank has a read and so
-    // retires nothing, and writes only fill free entries.
     logic [SEQ_ENTRIES-1:0] seq_match;
     logic [SEQ_ENTRIES-1:0] seq_newest;
     logic                   seq_p1_match;
@@ -290,16 +328,25 @@ module ipse_banks (
     always_comb begin
       for (int e = 0; e < SEQ_ENTRIES; e++) begin
         if (e < P1_ENTRIES) begin
-          seq_bank_hit[b][e] = seq_newest[e] & (slot_p1 | ~seq_p2_match);
+          seq_bank_hit[b][e] = seq_newest[e] & (slot | ~seq_p2_match);
         end else begin
-          seq_bank_hit[b][e] = seq_newest[e] & (~slot_p1 | ~seq_p1_match);
+          seq_bank_hit[b][e] = seq_newest[e] & (~slot | ~seq_p1_match);
         end
       end
+    end
 
-      seq_buffer_word[b] = 128'd0;
+    // HIT WORD
+    logic [127:0] seq_hit_next;
+
+    always_comb begin
+      seq_hit_next = 128'd0;
       for (int e = 0; e < SEQ_ENTRIES; e++) begin
-        seq_buffer_word[b] = seq_buffer_word[b] | (seq_entry_data[e] & {128{seq_hit[e]}});
+        seq_hit_next = seq_hit_next | (seq_entry_data[e] & {128{seq_bank_hit[b][e] & (read_bank == 2'(b))}});
       end
+    end
+
+    always_ff @(posedge seq_hit_clk) begin
+      seq_hit_word[b] <= seq_hit_next;
     end
 
     // COUNTER WRITE REGISTER
@@ -352,14 +399,15 @@ module ipse_banks (
 
     // SRAM CONTROL
     // The buffers are empty during the sweep, so the head word written there is zero.
-    assign ctx_ce[b]   = sweep_active | ctx_access;
-    assign ctx_we[b]   = sweep_active | ctx_write;
-    assign seq_ce[b]   = sweep_active | seq_read | seq_pending;
-    assign seq_we[b]   = sweep_active | (seq_pending & ~seq_read);
-    assign seq_addr[b] = sweep_active ? sweep_row : (seq_read ? read_row : seq_head_row);
-    assign cnt_ce[b]   = sweep_active | cnt_read | cnt_pending;
-    assign cnt_we[b]   = sweep_active | cnt_pending;
-    assign cnt_addr[b] = sweep_active ? sweep_row : (cnt_pending ? cnt_entry_row : read_row);
+    assign ctx_ce[b]    = sweep_active | ctx_access;
+    assign ctx_we[b]    = sweep_active | ctx_write;
+    assign seq_ce[b]    = sweep_active | seq_read[b] | seq_pending;
+    assign seq_we[b]    = sweep_active | (seq_pending & ~seq_read[b]);
+    assign seq_idle_row = sweep_active ? sweep_row : seq_head_row;
+    assign seq_addr[b]  = seq_read[b] ? read_row : seq_idle_row;
+    assign cnt_ce[b]    = sweep_active | cnt_read | cnt_pending;
+    assign cnt_we[b]    = sweep_active | cnt_pending;
+    assign cnt_addr[b]  = sweep_active ? sweep_row : (cnt_pending ? cnt_entry_row : read_row);
   end
 
   // READ DATA
@@ -368,20 +416,23 @@ module ipse_banks (
   logic [127:0] ctx_sram_rdata [BANKS];
   logic [127:0] seq_sram_rdata [BANKS];
   logic [63:0]  cnt_sram_rdata [BANKS];
+  logic [127:0] seq_sram_pick [BANKS];
   logic [127:0] ctx_rdata;
   logic [127:0] seq_rdata;
   logic [63:0]  cnt_rdata;
 
   always_comb begin
-    ctx_rdata = 128'd0;
-    seq_rdata = 128'd0;
-    cnt_rdata = 64'd0;
     for (int b = 0; b < BANKS; b++) begin
-      ctx_rdata = ctx_rdata | (ctx_sram_rdata[b] & {128{bank_sel[b]}});
-      seq_rdata = seq_rdata | (seq_sram_rdata[b] & {128{seq_sram_sel[b]}}) | (seq_buffer_word[b] & {128{bank_sel[b]}});
-      cnt_rdata = cnt_rdata | (cnt_sram_rdata[b] & {64{bank_sel[b]}});
+      seq_sram_pick[b] = seq_sram_rdata[b] & {{64{seq_sram_sel_high[b]}}, {64{seq_sram_sel_low[b]}}};
     end
   end
+
+  assign ctx_rdata = ((ctx_sram_rdata[0] & {128{bank_sel[0]}}) | (ctx_sram_rdata[1] & {128{bank_sel[1]}}))
+                   | ((ctx_sram_rdata[2] & {128{bank_sel[2]}}) | (ctx_sram_rdata[3] & {128{bank_sel[3]}}));
+  assign seq_rdata = ((seq_sram_pick[0] | seq_sram_pick[1]) | (seq_sram_pick[2] | seq_sram_pick[3]))
+                   | ((seq_hit_word[0] | seq_hit_word[1]) | (seq_hit_word[2] | seq_hit_word[3]));
+  assign cnt_rdata = ((cnt_sram_rdata[0] & {64{bank_sel[0]}}) | (cnt_sram_rdata[1] & {64{bank_sel[1]}}))
+                   | ((cnt_sram_rdata[2] & {64{bank_sel[2]}}) | (cnt_sram_rdata[3] & {64{bank_sel[3]}}));
 
   assign p1_ctx_rdata = ctx_rdata;
   assign p2_ctx_rdata = ctx_rdata;

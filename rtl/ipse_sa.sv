@@ -122,11 +122,22 @@ module ipse_sa (
     return {greater[0], equal[0]};
   endfunction
 
+  // PHASE
+  // A local copy of slot_p1 keeps the bank requests off the block-wide net
+  logic slot;
   logic even_go;
   logic odd_go;
 
-  assign even_go = slot_p1 & ~p1_hold;
-  assign odd_go  = ~slot_p1 & ~p1_hold;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot <= 1'b1;
+    end else begin
+      slot <= ~slot_p1;
+    end
+  end
+
+  assign even_go = slot & ~p1_hold;
+  assign odd_go  = ~slot & ~p1_hold;
 
   // FORWARD REGISTER
   logic        fwd_valid;
@@ -142,6 +153,14 @@ module ipse_sa (
   logic       sequence_table;
   logic       read_ctx;
   logic       read_seq;
+
+  // The window reach L + 63 is formed here, so that P5 only compares it with
+  // the word read. It carries out of bit 5 unless L[5:0] is zero.
+  logic [26:0] reach_upper;
+  logic [32:0] reach;
+
+  assign reach_upper = (|p3_seq_low[5:0]) ? 27'(increment({38'd0, p3_seq_low[31:6]})) : {1'b0, p3_seq_low[31:6]};
+  assign reach       = {reach_upper, p3_seq_low[5:0] - 6'd1};
 
   assign header_fail    = ~p3_header_ok | (p3_hit & p3_dir & ~p3_esp);
   assign protect        = p3_hit & (p3_action == 2'd0) & ~header_fail;
@@ -163,10 +182,11 @@ module ipse_sa (
     end
   end
 
-  // Inbound packets always read the bank to see the window updates of pass 2.
+  // The sequence bank is read even on a forward hit, so that the bank
+  // requests do not wait for the forward compare. P5 then takes the forward
+  // register's word instead, except for inbound packets.
   assign read_ctx = p3_pseudo ? context_table : protect;
-  assign read_seq = p3_pseudo ? (sequence_table & ~tbl_write & ~fwd_hit)
-                              : (protect & (p3_dir | ~fwd_hit));
+  assign read_seq = p3_pseudo ? sequence_table & ~tbl_write : protect;
 
   // P4 REGISTER
   // Holds the packet through P6, since a frame moves it two stages.
@@ -179,9 +199,11 @@ module ipse_sa (
   logic        p4_inbound;         // protect hit, inbound
   logic        p4_fwd_hit;
   logic        p4_ctx_access;      // table 1
-  logic        p4_seq_access;      // table 2
   logic        p4_write;
+  logic        p4_ctx_write;       // table 1 write
+  logic        p4_seq_write;       // table 2 write
   logic [31:0] p4_seq_low;
+  logic [32:0] p4_reach;           // sequence low half + 63
   logic [55:0] p4_meta;            // rx_meta[63:8]
   logic [1:0]  p4_slot;
   logic        p4_clk;
@@ -211,16 +233,21 @@ module ipse_sa (
     p4_inbound    <= ~p3_pseudo & protect & p3_dir;
     p4_fwd_hit    <= fwd_hit;
     p4_ctx_access <= p3_pseudo & context_table;
-    p4_seq_access <= p3_pseudo & sequence_table;
     p4_write      <= p3_pseudo & tbl_write;
+    p4_ctx_write  <= p3_pseudo & context_table & tbl_write;
+    p4_seq_write  <= p3_pseudo & sequence_table & tbl_write;
     p4_seq_low    <= p3_seq_low;
+    p4_reach      <= reach;
     p4_meta       <= p3_meta[63:8];
     p4_slot       <= p3_slot;
   end
 
   // P5 SEQUENCE FORWARD
-  // Both candidates are incremented in parallel and selected after. The loop
-  // from fwd_count back to itself is then one adder and two mux levels.
+  // Both candidates are incremented in parallel and the registered selects
+  // come last. The loop from fwd_count back to itself is one incrementer and
+  // one AND-OR. An outbound packet always loads its incremented word. If the
+  // context then proves the SA invalid, fwd_valid clears and no write-back is
+  // made, so the context never steers the count.
   logic        ctx_valid;
   logic        ctx_inbound;
   logic        ctx_esn;
@@ -231,7 +258,6 @@ module ipse_sa (
   logic [63:0] bank_plus;
   logic [63:0] fwd_plus;
   logic [63:0] base_count;
-  logic [63:0] base_plus;
   logic [63:0] next_count;
   logic        fwd_clk;
 
@@ -244,20 +270,19 @@ module ipse_sa (
   assign bank_plus  = increment(bank_count);
   assign fwd_plus   = increment(fwd_count);
   assign base_count = p4_fwd_hit ? fwd_count : bank_count;
-  assign base_plus  = p4_fwd_hit ? fwd_plus : bank_plus;
   assign advance    = p4_outbound & ctx_valid & ~ctx_inbound;
 
   always_comb begin
-    if (p4_seq_access & p4_write) begin
+    if (p4_seq_write) begin
       next_count = tbl_wdata[127:64];
-    end else if (advance) begin
-      next_count = base_plus;
+    end else if (p4_fwd_hit) begin
+      next_count = fwd_plus;
     end else begin
-      next_count = base_count;
+      next_count = bank_plus;
     end
   end
 
-  assign fwd_load = odd_go & p4_valid & (p4_outbound | (p4_seq_access & p4_write));
+  assign fwd_load = odd_go & p4_valid & (p4_outbound | p4_seq_write);
 
   // The entry is dropped when its SA stops being a valid outbound SA (an
   // inbound packet, a context write or an SA_INVALID packet), because pass 2
@@ -265,13 +290,13 @@ module ipse_sa (
   // buffer when the next read of that SA samples.
   logic fwd_drop;
 
-  assign fwd_drop = p4_fwd_hit & (p4_inbound | (p4_ctx_access & p4_write));
+  assign fwd_drop = p4_fwd_hit & (p4_inbound | p4_ctx_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fwd_valid <= 1'b0;
     end else if (fwd_load) begin
-      fwd_valid <= p4_seq_access | advance;
+      fwd_valid <= p4_seq_write | advance;
     end else if (odd_go & p4_valid & fwd_drop) begin
       fwd_valid <= 1'b0;
     end
@@ -294,72 +319,117 @@ module ipse_sa (
   logic [31:0] top_low;
   logic [63:0] window;
   logic [31:0] seq_low;
-  logic [26:0] reach_upper;
-  logic [32:0] low_reach;          // L + 63
   logic [1:0]  reach_order;
   logic [1:0]  low_order;
   logic        reach_covers;
   logic        near_top;           // L + 63 >= T[31:0]
   logic        near_wrap;          // L + 63 >= 2^32 + T[31:0]
   logic        above_top;
-  logic [5:0]  offset;             // T - S modulo 64
-  logic        seen;
   logic        top_low_wide;       // T[31:0] >= 63
   logic        high_zero;
   logic        high_one;
   logic        high_full;
-  logic [31:0] high_plus;
-  logic [31:0] high_minus;
-  logic [31:0] seq_high;
-  logic        window_pass;
 
   assign top_high = seq_rdata[127:96];
   assign top_low  = seq_rdata[95:64];
   assign window   = seq_rdata[63:0];
   assign seq_low  = p4_seq_low;
 
-  // L + 63 carries out of bit 5 unless L[5:0] is zero
-  assign reach_upper  = (|seq_low[5:0]) ? 27'(increment({38'd0, seq_low[31:6]})) : {1'b0, seq_low[31:6]};
-  assign low_reach    = {reach_upper, seq_low[5:0] - 6'd1};
-  assign reach_order  = compare(low_reach[31:0], top_low);
+  assign reach_order  = compare(p4_reach[31:0], top_low);
   assign low_order    = compare(seq_low, top_low);
   assign reach_covers = reach_order[1] | reach_order[0];
-  assign near_top     = low_reach[32] | reach_covers;
-  assign near_wrap    = low_reach[32] & reach_covers;
+  assign near_top     = p4_reach[32] | reach_covers;
+  assign near_wrap    = p4_reach[32] & reach_covers;
   assign above_top    = low_order[1];
-  assign offset       = top_low[5:0] - seq_low[5:0];
-  assign seen         = window[offset];
   assign top_low_wide = (|top_low[31:6]) | (&top_low[5:0]);
   assign high_zero    = top_high == 32'd0;
   assign high_one     = top_high == 32'd1;
   assign high_full    = &top_high;
-  assign high_plus    = 32'(increment({32'd0, top_high}));
-  assign high_minus   = 32'(decrement({32'd0, top_high}));
 
-  // The high half is inferred for a 64-packet window. Each branch checks the
-  // window on 32-bit terms, which avoids a 64-bit subtract after the read.
+  // WINDOW BIT
+  // seen is window bit T - S modulo 64. The difference is never formed: its
+  // low and high three bits are picked one-hot from decodes of T and S, so
+  // the late word passes AND-OR levels only.
+  logic [7:0] top_low_hot;
+  logic [7:0] top_high_hot;
+  logic [7:0] seq_low_hot;
+  logic [7:0] seq_high_hot;
+  logic [7:0] seq_low_above;       // bit t set when S[2:0] > t
+  logic [7:0] low_pick;            // (T - S)[2:0]
+  logic       low_borrow;          // T[2:0] < S[2:0]
+  logic [7:0] high_pick_direct;    // (T - S)[5:3] without the borrow
+  logic [7:0] high_pick_borrow;    // (T - S)[5:3] with the borrow
+  logic [7:0] high_pick;
+  logic [7:0] group_bit;           // window bit 8 g + (T - S)[2:0]
+  logic       seen;
+
   always_comb begin
-    if (!ctx_esn) begin
-      seq_high    = 32'd0;
-      window_pass = high_zero ? (above_top | (near_top & ~seen)) : (high_one & near_wrap & ~seen);
-    end else if (top_low_wide) begin
-      if (near_top) begin
-        seq_high    = top_high;
-        window_pass = above_top | ~seen;
-      end else begin
-        seq_high    = high_plus;
-        window_pass = ~high_full;
-      end
-    end else begin
-      if (near_wrap) begin
-        seq_high    = high_minus;
-        window_pass = high_zero | ~seen;
-      end else begin
-        seq_high    = top_high;
-        window_pass = above_top | (near_top & ~seen);
+    for (int t = 0; t < 8; t++) begin
+      top_low_hot[t]   = top_low[2:0] == 3'(t);
+      top_high_hot[t]  = top_low[5:3] == 3'(t);
+      seq_low_hot[t]   = seq_low[2:0] == 3'(t);
+      seq_high_hot[t]  = seq_low[5:3] == 3'(t);
+      seq_low_above[t] = seq_low[2:0] > 3'(t);
+    end
+
+    low_borrow = 1'b0;
+    for (int t = 0; t < 8; t++) begin
+      low_borrow = low_borrow | (top_low_hot[t] & seq_low_above[t]);
+    end
+
+    for (int k = 0; k < 8; k++) begin
+      low_pick[k]         = 1'b0;
+      high_pick_direct[k] = 1'b0;
+      high_pick_borrow[k] = 1'b0;
+      for (int t = 0; t < 8; t++) begin
+        low_pick[k]         = low_pick[k] | (top_low_hot[t] & seq_low_hot[(t - k) & 7]);
+        high_pick_direct[k] = high_pick_direct[k] | (top_high_hot[t] & seq_high_hot[(t - k) & 7]);
+        high_pick_borrow[k] = high_pick_borrow[k] | (top_high_hot[t] & seq_high_hot[(t - k - 1) & 7]);
       end
     end
+    high_pick = low_borrow ? high_pick_borrow : high_pick_direct;
+
+    for (int g = 0; g < 8; g++) begin
+      group_bit[g] = |(window[8 * g +: 8] & low_pick);
+    end
+    seen = |(group_bit & high_pick);
   end
+
+  // INFERENCE
+  // The high half is inferred for a 64-packet window. Each case checks the
+  // window on 32-bit terms, which avoids a 64-bit subtract after the read.
+  // The window passes when window_clear, or when window_open and the bit is
+  // not seen, so that seen, the latest term, meets a single AND-OR. P5 only
+  // decides whether the high half is the top's, one above or one below; P6
+  // forms it.
+  logic high_up;
+  logic high_down;
+  logic high_same;
+  logic window_clear;
+  logic window_open;
+  logic window_pass;
+
+  always_comb begin
+    high_up   = 1'b0;
+    high_down = 1'b0;
+    high_same = 1'b0;
+    if (!ctx_esn) begin
+      window_clear = high_zero & above_top;
+      window_open  = high_zero ? near_top : (high_one & near_wrap);
+    end else if (top_low_wide) begin
+      high_same    = near_top;
+      high_up      = ~near_top;
+      window_clear = near_top ? above_top : ~high_full;
+      window_open  = near_top;
+    end else begin
+      high_down    = near_wrap;
+      high_same    = ~near_wrap;
+      window_clear = near_wrap ? high_zero : above_top;
+      window_open  = near_wrap | near_top;
+    end
+  end
+
+  assign window_pass = window_clear | (window_open & ~seen);
 
   // P5 REGISTER
   logic        p5_sa_invalid;
@@ -367,7 +437,10 @@ module ipse_sa (
   logic        p5_esn;
   logic [1:0]  p5_gen;
   logic [31:0] p5_spi;
-  logic [63:0] p5_seq;             // inbound sequence number
+  logic [31:0] p5_top_high;
+  logic        p5_high_up;
+  logic        p5_high_down;
+  logic        p5_high_same;
   logic        p5_clk;
 
   clock_gate u_p5_gate (
@@ -383,8 +456,21 @@ module ipse_sa (
     p5_esn         <= ctx_esn;
     p5_gen         <= ctx_rdata[12:11];
     p5_spi         <= ctx_rdata[63:32];
-    p5_seq         <= {seq_high, seq_low};
+    p5_top_high    <= top_high;
+    p5_high_up     <= high_up;
+    p5_high_down   <= high_down;
+    p5_high_same   <= high_same;
   end
+
+  // P6 INBOUND SEQUENCE
+  logic [31:0] high_plus;
+  logic [31:0] high_minus;
+  logic [31:0] seq_high;
+
+  assign high_plus  = 32'(increment({32'd0, p5_top_high}));
+  assign high_minus = 32'(decrement({32'd0, p5_top_high}));
+  assign seq_high   = (p5_top_high & {32{p5_high_same}}) | (high_plus & {32{p5_high_up}})
+                    | (high_minus & {32{p5_high_down}});
 
   // P6 DECISION
   logic       packet;
@@ -407,10 +493,12 @@ module ipse_sa (
   end
 
   assign normal            = packet & (reason == REASON_NONE);
-  assign context_write_now = even_go & p4_valid & p4_ctx_access & p4_write;
+  assign context_write_now = even_go & p4_valid & p4_ctx_write;
 
   // BANK REQUESTS
-  // A P6 context write takes the even slot that the skipped frame leaves empty at P4.
+  // A P6 context write takes the even slot that the skipped frame leaves empty
+  // at P4. No request of that frame can use p3_sa, so the address select
+  // needs only the P4 register, not the frame's go.
   logic p4_read;
 
   assign p4_read   = even_go & p3_valid;
@@ -418,14 +506,14 @@ module ipse_sa (
   assign seq_rd    = p4_read & read_seq;
   assign ctx_wr    = context_write_now;
   assign bank_req  = ctx_rd | seq_rd | context_write_now;
-  assign bank_sa   = context_write_now ? p4_sa : p3_sa;
+  assign bank_sa   = (p4_valid & p4_ctx_write) ? p4_sa : p3_sa;
   assign ctx_wdata = {tbl_wdata[127:13], p5_gen + 2'd1, tbl_wdata[10:0]};
 
   assign ctx_wr_mark = context_write_now;
   assign ctx_wr_sa   = p4_sa;
 
   // The forward register still holds this packet's counter during P6.
-  assign seq_wr      = even_go & p4_valid & ((p4_outbound & ~p5_sa_invalid) | (p4_seq_access & p4_write));
+  assign seq_wr      = even_go & p4_valid & ((p4_outbound & ~p5_sa_invalid) | p4_seq_write);
   assign seq_wr_sa   = p4_sa;
   assign seq_wr_data = {fwd_count, 64'd0};
 
@@ -437,8 +525,33 @@ module ipse_sa (
   assign tag_gen  = p5_gen;
 
   // TABLE DONE
-  assign tbl_done  = (odd_go & p4_valid & p4_pseudo & ~(p4_ctx_access & p4_write)) | context_write_now;
-  assign tbl_rdata = p4_ctx_access ? ctx_rdata : {base_count, 64'd0};
+  // The read word is registered before it crosses to the CSR, so done is
+  // one cycle later too.
+  logic table_end;
+  logic table_read_end;
+  logic table_clk;
+
+  assign table_end      = (odd_go & p4_valid & p4_pseudo & ~p4_ctx_write) | context_write_now;
+  assign table_read_end = odd_go & p4_valid & p4_pseudo & ~p4_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_done <= 1'b0;
+    end else begin
+      tbl_done <= table_end;
+    end
+  end
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_read_end),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    tbl_rdata <= p4_ctx_access ? ctx_rdata : {base_count, 64'd0};
+  end
 
   // P6 REGISTER
   logic        p6_valid;
@@ -474,7 +587,7 @@ module ipse_sa (
     p6_dir    <= p4_dir;
     p6_esn    <= p5_esn;
     p6_sa     <= p4_sa;
-    p6_seq    <= p4_dir ? p5_seq : fwd_count;
+    p6_seq    <= p4_dir ? {seq_high, p4_seq_low} : fwd_count;
     p6_spi    <= p5_spi;
     p6_meta   <= p4_meta;
     p6_slot   <= p4_slot;
@@ -585,13 +698,13 @@ module ipse_sa (
   assign desc_short   = tail_valid | (head_valid & desc_push);
   assign exc_short    = exc_count[1] | (exc_count[0] & exc_push);
   assign tag_short    = ~tag_avail & (p4_reason == REASON_NONE);
-  assign buffer_short = p4_valid & (p4_outbound | (p4_seq_access & p4_write)) & seq_buf_full[p4_sa[1:0]];
+  assign buffer_short = p4_valid & (p4_outbound | p4_seq_write) & seq_buf_full[p4_sa[1:0]];
   assign hold_next    = (next_packet & (desc_short | exc_short | tag_short)) | buffer_short;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p1_hold <= 1'b0;
-    end else if (!slot_p1) begin
+    end else if (!slot) begin
       p1_hold <= hold_next;
     end
   end
