@@ -297,7 +297,7 @@ Each sequence bank has a pass-1 write buffer of two entries and a pass-2 write b
 entries. Each counter bank has a one-entry write register: a counter write taken at an odd edge
 always retires at the next even edge, which no reader uses, so a second entry could never fill and
 no counter read needs merging. Pass 1 writes at even edges (P6)
-and pass 2 at odd edges (Q3). A buffered write retires at any edge at which its bank has no read;
+and pass 2 at odd edges (Q3). A buffered write retires at an odd edge at which pass 2 does not read its bank, or at an even edge at which no pass-1 request targets its bank (a pass-1 request reads the bank even when the SA unit uses its forward register, so the slot decision does not wait for the forward-hit compare);
 when both buffers of a sequence bank hold entries, the older entry retires first. A read is merged
 with the newest entry of the same SA in its own pass's buffer, then the other's, then the bank.
 
