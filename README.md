@@ -30,7 +30,7 @@ still open. `signoff/pending` lists every open item with its figure.
 | cells | about 50,000 (ceiling 100,000) | 57,978 at synthesis | R01 |
 | SLVT share | 28% of cells | 2.41% of cells at global placement | R03 |
 | hold at FF, IR drop, DRC, LVS | see the specification | not run: no routed database yet | |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.3% lines, 98.7% branches; 27 of 30, 18 of 20 | sign-off function checks |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.3% lines, 98.7% branches (before f7036c9); 28 of 30, 18 of 20 | sign-off function checks |
 
 ## Use
 
