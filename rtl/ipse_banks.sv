@@ -126,29 +126,18 @@ module ipse_banks (
   assign p2_write_bank  = p2_seq_wr_sa[1:0];
   assign cnt_write_bank = p2_cnt_wr_sa[1:0];
 
-  // MERGE REGISTERS
-  // At the sampling edge each bank registers its newest matching buffer
-  // entry, zero when it has none or is not the bank read, and the SRAM
-  // selects are registered one-hot. The late SRAM word then passes a single
-  // AND-OR. A hit entry cannot change at that edge, because its bank has a
-  // read and so retires nothing, and writes only fill free entries. The SRAM
-  // selects have one copy per half word to keep their nets short; keep stops
-  // synthesis from merging the copies.
+  // MERGE SELECTS
+  // One-hot over every source of the read word: one flop per buffer entry
+  // and one per SRAM, loaded at the sampling edge. A hit entry cannot change
+  // at that edge, because its bank has a read and so retires nothing, and
+  // writes only fill free entries. The SRAM selects have one copy per half
+  // word to keep their nets short; keep stops synthesis from merging them.
   logic [SEQ_ENTRIES-1:0] seq_bank_hit [BANKS];
-  logic [BANKS-1:0]       seq_read;
-  logic [127:0]           seq_hit_word [BANKS];
-  logic                   seq_hit_clk;
+  logic [SEQ_ENTRIES-1:0] seq_entry_sel [BANKS];
   logic [BANKS-1:0]       seq_sram_next;
   logic [BANKS-1:0]       seq_sram_sel_low;
   logic [BANKS-1:0]       seq_sram_sel_high;
   logic [BANKS-1:0]       bank_sel;
-
-  clock_gate u_seq_hit_gate (
-    .clk         (clk),
-    .enable      (slot ? p1_req : p2_req),
-    .test_enable (test_enable),
-    .gated_clk   (seq_hit_clk)
-  );
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -168,11 +157,13 @@ module ipse_banks (
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_sel[b] <= read_bank == 2'(b);
+      seq_entry_sel[b] <= seq_bank_hit[b] & {SEQ_ENTRIES{read_bank == 2'(b)}};
+      bank_sel[b]      <= read_bank == 2'(b);
     end
   end
 
   // BANKS
+  logic [BANKS-1:0] seq_read;
   logic [BANKS-1:0] ctx_ce;
   logic [BANKS-1:0] ctx_we;
   logic [BANKS-1:0] seq_ce;
@@ -183,6 +174,7 @@ module ipse_banks (
   logic [7:0]       cnt_addr [BANKS];
   logic [127:0]     seq_wdata [BANKS];
   logic [63:0]      cnt_wdata [BANKS];
+  logic [127:0]     seq_buffer_word [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic ctx_access;
@@ -335,19 +327,11 @@ module ipse_banks (
       end
     end
 
-    // HIT WORD
-    logic [127:0] seq_hit_next;
-
-    always_comb begin
-      seq_hit_next = 128'd0;
-      for (int e = 0; e < SEQ_ENTRIES; e++) begin
-        seq_hit_next = seq_hit_next | (seq_entry_data[e] & {128{seq_bank_hit[b][e] & (read_bank == 2'(b))}});
-      end
-    end
-
-    always_ff @(posedge seq_hit_clk) begin
-      seq_hit_word[b] <= seq_hit_next;
-    end
+    // BUFFER WORD
+    // Zero unless an entry of this bank was selected
+    assign seq_buffer_word[b] = ((seq_entry_data[0] & {128{seq_entry_sel[b][0]}}) | (seq_entry_data[1] & {128{seq_entry_sel[b][1]}}))
+                              | ((seq_entry_data[2] & {128{seq_entry_sel[b][2]}}) | (seq_entry_data[3] & {128{seq_entry_sel[b][3]}}))
+                              | (seq_entry_data[4] & {128{seq_entry_sel[b][4]}});
 
     // COUNTER WRITE REGISTER
     // Counter banks have no pass-1 reader, so a write taken at an odd edge
@@ -430,7 +414,7 @@ module ipse_banks (
   assign ctx_rdata = ((ctx_sram_rdata[0] & {128{bank_sel[0]}}) | (ctx_sram_rdata[1] & {128{bank_sel[1]}}))
                    | ((ctx_sram_rdata[2] & {128{bank_sel[2]}}) | (ctx_sram_rdata[3] & {128{bank_sel[3]}}));
   assign seq_rdata = ((seq_sram_pick[0] | seq_sram_pick[1]) | (seq_sram_pick[2] | seq_sram_pick[3]))
-                   | ((seq_hit_word[0] | seq_hit_word[1]) | (seq_hit_word[2] | seq_hit_word[3]));
+                   | ((seq_buffer_word[0] | seq_buffer_word[1]) | (seq_buffer_word[2] | seq_buffer_word[3]));
   assign cnt_rdata = ((cnt_sram_rdata[0] & {64{bank_sel[0]}}) | (cnt_sram_rdata[1] & {64{bank_sel[1]}}))
                    | ((cnt_sram_rdata[2] & {64{bank_sel[2]}}) | (cnt_sram_rdata[3] & {64{bank_sel[3]}}));
 
