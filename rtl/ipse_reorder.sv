@@ -106,28 +106,50 @@ module ipse_reorder (
     return index;
   endfunction
 
-  // Lowest set bit of 128 as an index: the first busy group of eight, then
-  // the first bit inside it
-  function automatic logic [6:0] lowest_free(input logic [TAGS-1:0] bits);
-    logic [15:0] group_any;
-    logic [2:0]  group_low [16];
-    logic [3:0]  group;
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |bits[g*8 +: 8];
-      group_low[g] = '0;
-      for (int i = 7; i >= 0; i--) begin
-        if (bits[g*8 + i]) begin
-          group_low[g] = 3'(i);
-        end
-      end
+  // Lowest set bit of 128 as two one-hot fields: the first busy group of
+  // sixteen (index bits [6:4]) and the first bit inside it (bits [3:0])
+  function automatic logic [23:0] lowest_free(input logic [TAGS-1:0] bits);
+    logic [7:0]  group_any;
+    logic [7:0]  group_below;
+    logic [7:0]  group_first;
+    logic [15:0] bit_below;
+    logic [15:0] bit_first;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[g*16 +: 16];
     end
-    group = '0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 4'(g);
-      end
+    group_below = {group_any[6:0], 1'b0};
+    group_below = group_below | {group_below[6:0], 1'b0};
+    group_below = group_below | {group_below[5:0], 2'b0};
+    group_below = group_below | {group_below[3:0], 4'b0};
+    group_first = group_any & ~group_below;
+    bit_first = '0;
+    for (int g = 0; g < 8; g++) begin
+      bit_below = {bits[g*16 +: 15], 1'b0};
+      bit_below = bit_below | {bit_below[14:0], 1'b0};
+      bit_below = bit_below | {bit_below[13:0], 2'b0};
+      bit_below = bit_below | {bit_below[11:0], 4'b0};
+      bit_below = bit_below | {bit_below[7:0], 8'b0};
+      bit_first = bit_first | ({16{group_first[g]}} & bits[g*16 +: 16] & ~bit_below);
     end
-    return {group, group_low[group]};
+    return {group_first, bit_first};
+  endfunction
+
+  function automatic logic [2:0] index_of_8(input logic [7:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < 8; i++) begin
+      index = index | ({3{onehot[i]}} & 3'(i));
+    end
+    return index;
+  endfunction
+
+  function automatic logic [3:0] index_of_16(input logic [15:0] onehot);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < 16; i++) begin
+      index = index | ({4{onehot[i]}} & 4'(i));
+    end
+    return index;
   endfunction
 
   // High equals low plus one, tested without a carry chain: the two differ
@@ -140,13 +162,22 @@ module ipse_reorder (
 
   // RECORDS AND QUEUES
   logic [9:0]        rec_sa [TAGS];
-  logic              rec_dir [TAGS];
   logic [1:0]        rec_gen [TAGS];
   logic [6:0]        next_tag [TAGS];
+  logic [4:0]        next_sa [TAGS];           // SA[9:5] of the next tag
+  logic              next_dir [TAGS];          // direction of the next tag
   logic [TAGS-1:0]   rec_done;                 // written at tag take
   logic [TAGS-1:0]   rec_stale;                // written at tag take
   logic [TAGS-1:0]   tag_free;
   logic [7:0]        free_count;
+  logic [7:0]        next_upper;               // tag_next[6:4], one-hot
+  logic [15:0]       next_lower;               // tag_next[3:0], one-hot
+  logic [TAGS-1:0]   stale_hit;
+  logic              link_pending;             // link to write at the odd edge
+  logic [6:0]        link_tail;
+  logic [6:0]        link_value;
+  logic [4:0]        link_sa;
+  logic              link_dir;
 
   logic [6:0]        q_head [QUEUES];
   logic [4:0]        q_head_sa [QUEUES];       // SA[9:5] of the head
@@ -190,6 +221,8 @@ module ipse_reorder (
   logic              intake_clk;
   logic              intake_valid;
   logic [7:0]        intake_tag;
+  logic [7:0]        intake_upper;             // index bits [6:4], one-hot
+  logic [15:0]       intake_lower;             // index bits [3:0], one-hot
   logic              intake_flush;
   logic              intake_icv;
   logic [63:0]       intake_seq;
@@ -218,6 +251,8 @@ module ipse_reorder (
 
   always_ff @(posedge intake_clk) begin
     intake_tag <= cpl_data[127:120];
+    intake_upper <= 8'b1 << cpl_data[126:124];
+    intake_lower <= 16'b1 << cpl_data[123:120];
     intake_flush <= cpl_data[119];
     intake_icv <= cpl_data[118];
     intake_seq <= cpl_data[103:40];
@@ -250,19 +285,29 @@ module ipse_reorder (
   end
 
   // INTAKE CHECKS
+  // Before the flush completion no tag is outstanding, since pass 1 takes
+  // none until flush_done, so every earlier completion fails the free check.
   logic [6:0]        intake_index;
+  logic [TAGS-1:0]   intake_hit;
   logic              epoch_match;
+  logic              intake_ok;
+  logic              intake_closed;
   logic              flush_take;
   logic              accept;
   logic              drop;
 
-  // Before the flush completion no tag is outstanding, since pass 1 takes
-  // none until flush_done, so every earlier completion fails the free check.
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      intake_hit[t] = intake_upper[t / 16] & intake_lower[t % 16];
+    end
+  end
+
   assign intake_index = intake_tag[6:0];
   assign epoch_match = intake_tag[7] == tag_epoch;
+  assign intake_ok = intake_valid & !intake_flush & epoch_match;
+  assign intake_closed = |(intake_hit & (tag_free | rec_done));
   assign flush_take = intake_valid & intake_flush & epoch_match & !flush_done;
-  assign accept = intake_valid & !intake_flush & epoch_match
-                & !tag_free[intake_index] & !rec_done[intake_index];
+  assign accept = intake_ok & !intake_closed;
   assign drop = intake_valid & !accept & !flush_take;
 
   always_ff @(posedge clk) begin
@@ -275,24 +320,70 @@ module ipse_reorder (
     end
   end
 
+  // NEW HEAD IN FLIGHT
+  // No cycle both reads a tag record and writes a queue, because the two
+  // can be placed far apart. The odd edge after a pop parks the next head,
+  // with the SA and direction kept beside its link, in the adv_ registers.
+  // Its done bit is read in the even cycle that follows and joins the head
+  // select only at its end: that queue belongs to the bank just popped, so
+  // it is never preferred. The queue takes the head at the next odd edge.
+  logic              adv_pending;              // even cycle after the advance
+  logic              copy_pending;             // odd cycle before the copy
+  logic [QUEUES-1:0] adv_queue_hit;
+  logic [4:0]        adv_queue;
+  logic [6:0]        adv_tag;
+  logic [4:0]        adv_sa;
+  logic              adv_dir;
+  logic              adv_done;
+  logic              adv_equal;
+  logic              adv_match;
+  logic [QUEUES-1:0] in_flight;
+  logic [QUEUES-1:0] copying;
+  logic              copy_done;
+  logic              copy_clk;
+
+  always_comb begin
+    adv_done = 1'b0;
+    for (int t = 0; t < TAGS; t++) begin
+      adv_done = adv_done | ((adv_tag == 7'(t)) & rec_done[t]);
+    end
+  end
+
+  assign adv_equal = adv_tag == intake_index;
+  assign adv_match = intake_ok & adv_equal;
+  assign in_flight = {QUEUES{adv_pending}} & adv_queue_hit;
+  assign copying = {QUEUES{copy_pending}} & adv_queue_hit;
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (adv_pending),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_done <= adv_done | adv_match;
+  end
+
   // A tag is the head of its own queue exactly when it heads any busy queue
   logic [QUEUES-1:0] head_match;
+  logic              adv_head_match;
   logic [4:0]        intake_queue;
   logic [4:0]        intake_sa_high;
   logic              intake_dir;
-  logic              intake_first;
 
   always_comb begin
     intake_sa_high = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      head_match[q] = q_busy[q] & (q_head[q] == intake_index);
-      intake_sa_high = intake_sa_high | ({5{head_match[q]}} & q_head_sa[q]);
+      head_match[q] = q_busy[q] & (in_flight[q] ? adv_equal : (q_head[q] == intake_index));
+      intake_sa_high = intake_sa_high | ({5{head_match[q] & !in_flight[q]}} & q_head_sa[q]);
     end
+    intake_sa_high = intake_sa_high | ({5{|(head_match & in_flight)}} & adv_sa);
   end
 
+  assign adv_head_match = |(head_match & in_flight);
   assign intake_queue = queue_index(head_match);
-  assign intake_dir = |(head_match & q_head_dir);
-  assign intake_first = accept & (|head_match);
+  assign intake_dir = |(head_match & ~in_flight & q_head_dir) | (adv_head_match & adv_dir);
 
   // COMPLETION BUFFER
   // Every accepted completion is written at its tag's row and read at Q1
@@ -329,6 +420,8 @@ module ipse_reorder (
   // an entry, and pass 2 adds at most one per frame.
   logic [3:0]        seq_room;
   logic              fifo_room;
+  logic [QUEUES-1:0] queue_room;
+  logic              adv_room;
 
   for (genvar b = 0; b < 4; b++) begin : g_room
     assign seq_room[b] = !(seq_buf_count[b][1] & (seq_buf_count[b][0] | q1_seq_bank[b]));
@@ -336,48 +429,76 @@ module ipse_reorder (
 
   assign fifo_room = !(p2_fifo_count[1] & (p2_fifo_count[0] | q1_beat));
 
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_room[q] = seq_room[q % 4] | !q_head_dir[q];
+    end
+  end
+
+  assign adv_room = seq_room[adv_queue[1:0]] | !adv_dir;
+
   // HEAD SELECT
+  // The queue of a head in flight has its ready bit clear, so the search
+  // passes it over; adv_first tells whether it would have come first.
   logic [4:0]        rr_ptr;
+  logic              rr_step;
   logic [1:0]        last_bank;
   logic [QUEUES-1:0] ready_ok;
   logic [QUEUES-1:0] from_ptr;
   logic [QUEUES-1:0] other_bank;
   logic [QUEUES-1:0] prefer;
-  logic [QUEUES-1:0] first_any;
   logic [QUEUES-1:0] first_pref;
-  logic [QUEUES-1:0] win;
-  logic              ready_any;
-  logic              skip;
-  logic [4:0]        win_queue;
-  logic [6:0]        win_tag;
-  logic [4:0]        win_sa_high;
-  logic              win_dir;
+  logic [QUEUES-1:0] first_rest;
+  logic [QUEUES-1:0] first_with;
+  logic [QUEUES-1:0] win_rest;
+  logic              prefer_any;
+  logic              rest_any;
+  logic              adv_first;
+  logic [4:0]        rest_queue;
+  logic [6:0]        rest_tag;
+  logic [4:0]        rest_sa_high;
+  logic              rest_dir;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      ready_ok[q] = q_ready[q] & (seq_room[q % 4] | !q_head_dir[q]);
+      ready_ok[q] = q_ready[q] & queue_room[q];
       from_ptr[q] = 5'(q) >= rr_ptr;
       other_bank[q] = 2'(q) != last_bank;
     end
   end
 
   assign prefer = ready_ok & other_bank;
-  assign first_any = round_robin(ready_ok, from_ptr);
+  assign prefer_any = |prefer;
+  assign rest_any = |ready_ok;
   assign first_pref = round_robin(prefer, from_ptr);
-  assign win = (|prefer) ? first_pref : first_any;
-  assign ready_any = |ready_ok;
-  assign skip = (|prefer) & (|(first_any & ~other_bank));
-  assign win_queue = queue_index(win);
-  assign win_dir = |(win & q_head_dir);
+  assign first_rest = round_robin(ready_ok, from_ptr);
+  assign first_with = round_robin(ready_ok | in_flight, from_ptr);
+  assign adv_first = |(first_with & in_flight);
+  assign win_rest = prefer_any ? first_pref : first_rest;
+  assign rest_queue = queue_index(win_rest);
+  assign rest_dir = |(win_rest & q_head_dir);
 
   always_comb begin
-    win_tag = '0;
-    win_sa_high = '0;
+    rest_tag = '0;
+    rest_sa_high = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      win_tag = win_tag | ({7{win[q]}} & q_head[q]);
-      win_sa_high = win_sa_high | ({5{win[q]}} & q_head_sa[q]);
+      rest_tag = rest_tag | ({7{win_rest[q]}} & q_head[q]);
+      rest_sa_high = rest_sa_high | ({5{win_rest[q]}} & q_head_sa[q]);
     end
   end
+
+  // Late join of the head in flight
+  logic              adv_ok;
+  logic              adv_lead;
+  logic              take_adv;
+  logic              ready_any;
+  logic              intake_room;
+
+  assign adv_ok = adv_pending & adv_room & adv_done;
+  assign adv_lead = adv_pending & adv_room & adv_first & adv_done;
+  assign take_adv = adv_pending & adv_room & adv_first & !prefer_any & adv_done;
+  assign ready_any = rest_any | adv_ok;
+  assign intake_room = (|(head_match & ~in_flight & queue_room)) | (adv_head_match & adv_room);
 
   // POP
   // At even edges only. A table access replaces one pop; a completion in
@@ -386,39 +507,56 @@ module ipse_reorder (
   logic              tbl_pending;
   logic [1:0]        tbl_bank;
   logic              tbl_seq_write;
-  logic              intake_room;
+  logic              intake_first;
   logic              pop_table;
   logic              pop_queue;
   logic              pop_intake;
   logic              pop;
   logic              pop_clk;
+  logic              pop_took_adv;             // the pop took the head in flight
+  logic [QUEUES-1:0] pop_other_hit;            // else the popped queue, one-hot
+  logic [QUEUES-1:0] pop_queue_hit;
+  logic              rr_prefer;
+  logic              rr_first_last;
+  logic              rr_adv_lead;
+  logic [4:0]        rr_first;
+
+  // A completion that heads its queue is outstanding, and not yet done,
+  // since a done head makes its queue ready and so blocks this pop; the
+  // free and done lookups of accept can stay off the pop path.
+  assign intake_first = intake_ok & intake_room;
 
   assign tbl_bank = tbl_index[1:0];
   assign tbl_seq_write = (tbl_table == 3'd3) & tbl_write;
-  assign intake_room = seq_room[intake_queue[1:0]] | !intake_dir;
   assign pop_table = slot_p1 & tbl_pending & (seq_room[tbl_bank] | !tbl_seq_write);
   assign pop_queue = slot_p1 & !pop_table & fifo_room & ready_any;
-  assign pop_intake = slot_p1 & !pop_table & fifo_room & !ready_any & intake_first & intake_room;
+  assign pop_intake = slot_p1 & !pop_table & fifo_room & !ready_any & intake_first;
   assign pop = pop_table | pop_queue | pop_intake;
+
+  // The round-robin pointer and the last bank are used only at even edges,
+  // so they settle at the odd edge after the pop, from what the pop kept.
+  logic              skip;
+  logic [4:0]        first_queue;
+
+  assign skip = rr_prefer & (rr_adv_lead | rr_first_last);
+  assign first_queue = rr_adv_lead ? adv_queue : rr_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tbl_pending <= 1'b0;
       pop_valid <= 1'b0;
       rr_ptr <= '0;
+      rr_step <= 1'b0;
       last_bank <= '0;
     end else begin
       tbl_pending <= (tbl_pending & !pop_table) | (tbl_start & ((tbl_table == 3'd3) | (tbl_table == 3'd4)));
       pop_valid <= pop;
-      if (pop_queue) begin
-        rr_ptr <= skip ? queue_index(first_any) : win_queue + 5'd1;
+      rr_step <= pop_queue;
+      if (rr_step) begin
+        rr_ptr <= skip ? first_queue : pop_sa[4:0] + 5'd1;
       end
-      if (pop_table) begin
-        last_bank <= tbl_bank;
-      end else if (pop_queue) begin
-        last_bank <= win_queue[1:0];
-      end else if (pop_intake) begin
-        last_bank <= intake_queue[1:0];
+      if (pop_valid) begin
+        last_bank <= pop_sa[1:0];
       end
     end
   end
@@ -430,37 +568,93 @@ module ipse_reorder (
     .gated_clk   (pop_clk)
   );
 
+  // With no other head ready, the pop is the head in flight, the intake
+  // completion or nothing, so only take_adv waits for the done bit.
   always_ff @(posedge pop_clk) begin
     pop_pseudo <= pop_table;
-    pop_tag <= pop_queue ? win_tag : intake_index;
+    pop_took_adv <= take_adv;
+    pop_other_hit <= rest_any ? win_rest : head_match;
+    rr_prefer <= prefer_any;
+    rr_first_last <= |(first_rest & ~other_bank);
+    rr_adv_lead <= adv_lead;
+    rr_first <= queue_index(first_rest);
+    if (take_adv) begin
+      pop_tag <= adv_tag;
+    end else begin
+      pop_tag <= rest_any ? rest_tag : intake_index;
+    end
     if (pop_table) begin
       pop_sa <= tbl_index;
       pop_inbound <= tbl_table == 3'd3;
-    end else if (pop_queue) begin
-      pop_sa <= {win_sa_high, win_queue};
-      pop_inbound <= win_dir;
+    end else if (take_adv) begin
+      pop_sa <= {adv_sa, adv_queue};
+      pop_inbound <= adv_dir;
+    end else if (rest_any) begin
+      pop_sa <= {rest_sa_high, rest_queue};
+      pop_inbound <= rest_dir;
     end else begin
       pop_sa <= {intake_sa_high, intake_queue};
       pop_inbound <= intake_dir;
     end
   end
 
+  assign pop_queue_hit = pop_took_adv ? adv_queue_hit : pop_other_hit;
+
+  // POPPED RECORD
+  // A link or stale mark written at this odd edge is forwarded.
+  logic [6:0]        successor;
+  logic [4:0]        successor_sa;
+  logic              successor_dir;
+  logic [6:0]        successor_link;
+  logic [4:0]        successor_link_sa;
+  logic              successor_link_dir;
+  logic              link_now;
+  logic [1:0]        pop_gen;
+  logic              pop_stale;
+  logic [TAGS-1:0]   done_set;
+  logic [TAGS-1:0]   stale_now;
+
+  assign done_set = rec_done | ({TAGS{intake_ok}} & intake_hit);
+  assign stale_now = rec_stale | stale_hit;
+
+  always_comb begin
+    successor_link = '0;
+    successor_link_sa = '0;
+    successor_link_dir = 1'b0;
+    pop_gen = '0;
+    pop_stale = 1'b0;
+    for (int t = 0; t < TAGS; t++) begin
+      successor_link = successor_link | ({7{pop_tag == 7'(t)}} & next_tag[t]);
+      successor_link_sa = successor_link_sa | ({5{pop_tag == 7'(t)}} & next_sa[t]);
+      successor_link_dir = successor_link_dir | ((pop_tag == 7'(t)) & next_dir[t]);
+      pop_gen = pop_gen | ({2{pop_tag == 7'(t)}} & rec_gen[t]);
+      pop_stale = pop_stale | ((pop_tag == 7'(t)) & stale_now[t]);
+    end
+  end
+
+  assign link_now = link_pending & (link_tail == pop_tag);
+  assign successor = link_now ? link_value : successor_link;
+  assign successor_sa = link_now ? link_sa : successor_link_sa;
+  assign successor_dir = link_now ? link_dir : successor_link_dir;
+
   // QUEUE UPDATE
-  // The popped queue moves to its next head at the odd edge after the pop;
-  // appends (even edges) and these advances (odd edges) never meet.
+  // A popped queue clears its ready bit at the advance, not at the pop, and
+  // a completion popped from the intake register may set it meanwhile:
+  // between the two edges no pop is made. Appends (even edges) and head
+  // copies (odd edges) never meet, so the queues share one head input.
   logic [4:0]        append_queue;
   logic              append_empty;
   logic [6:0]        append_tail;
   logic              advance;
-  logic [4:0]        advance_queue;
-  logic [6:0]        advance_tag;
+  logic [6:0]        pop_queue_tail;
   logic              advance_last;
-  logic              advance_ready;
+  logic              adv_clk;
   logic [6:0]        head_tag_in;
   logic [4:0]        head_sa_in;
   logic              head_dir_in;
+  logic [QUEUES-1:0] append_hit;
+  logic [QUEUES-1:0] append_new;
   logic [QUEUES-1:0] head_load;
-  logic [QUEUES-1:0] tail_load;
   logic [QUEUES-1:0] q_busy_next;
   logic [QUEUES-1:0] q_ready_next;
 
@@ -468,36 +662,62 @@ module ipse_reorder (
   assign append_empty = !q_busy[append_queue];
   assign append_tail = q_tail[append_queue];
 
-  assign advance = pop_valid & !pop_pseudo;
-  assign advance_queue = pop_sa[4:0];
-  assign advance_tag = next_tag[pop_tag];
-  assign advance_last = q_tail[advance_queue] == pop_tag;
-  assign advance_ready = rec_done[advance_tag] | (accept & (intake_index == advance_tag));
+  always_comb begin
+    pop_queue_tail = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      pop_queue_tail = pop_queue_tail | ({7{pop_queue_hit[q]}} & q_tail[q]);
+    end
+  end
 
-  assign head_tag_in = advance ? advance_tag : tag_next;
-  assign head_sa_in = advance ? rec_sa[advance_tag][9:5] : tag_sa[9:5];
-  assign head_dir_in = advance ? rec_dir[advance_tag] : tag_dir;
+  assign advance = pop_valid & !pop_pseudo;
+  assign advance_last = pop_queue_tail == pop_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      adv_pending <= 1'b0;
+      copy_pending <= 1'b0;
+    end else begin
+      adv_pending <= advance & !advance_last;
+      copy_pending <= adv_pending;
+    end
+  end
+
+  clock_gate u_adv_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (adv_clk)
+  );
+
+  always_ff @(posedge adv_clk) begin
+    adv_tag <= successor;
+    adv_sa <= successor_sa;
+    adv_dir <= successor_dir;
+    adv_queue_hit <= pop_queue_hit;
+    adv_queue <= pop_sa[4:0];
+  end
+
+  assign head_tag_in = copy_pending ? adv_tag : tag_next;
+  assign head_sa_in = copy_pending ? adv_sa : tag_sa[9:5];
+  assign head_dir_in = copy_pending ? adv_dir : tag_dir;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      head_load[q] = (advance & !advance_last & (advance_queue == 5'(q)))
-                   | (tag_take & append_empty & (append_queue == 5'(q)));
-      tail_load[q] = tag_take & (append_queue == 5'(q));
+      append_hit[q] = tag_take & (append_queue == 5'(q));
+      append_new[q] = append_hit[q] & append_empty;
+      head_load[q] = copying[q] | append_new[q];
       q_busy_next[q] = q_busy[q];
-      q_ready_next[q] = q_ready[q];
-      if (tail_load[q]) begin
+      if (append_hit[q]) begin
         q_busy_next[q] = 1'b1;
-      end else if (advance & advance_last & (advance_queue == 5'(q))) begin
+      end else if (advance & pop_queue_hit[q] & advance_last) begin
         q_busy_next[q] = 1'b0;
       end
-      if (tag_take & append_empty & (append_queue == 5'(q))) begin
+      if (append_new[q] | (advance & pop_queue_hit[q])) begin
         q_ready_next[q] = 1'b0;
-      end else if (pop_queue & win[q]) begin
-        q_ready_next[q] = 1'b0;
-      end else if (advance & !advance_last & (advance_queue == 5'(q))) begin
-        q_ready_next[q] = advance_ready;
-      end else if (accept & head_match[q] & !pop_intake) begin
-        q_ready_next[q] = 1'b1;
+      end else if (copying[q]) begin
+        q_ready_next[q] = copy_done | adv_match;
+      end else begin
+        q_ready_next[q] = q_ready[q] | (intake_ok & head_match[q]);
       end
     end
   end
@@ -535,7 +755,7 @@ module ipse_reorder (
 
     clock_gate u_tail_gate (
       .clk         (clk),
-      .enable      (tail_load[q]),
+      .enable      (append_hit[q]),
       .test_enable (test_enable),
       .gated_clk   (tail_clk)
     );
@@ -551,36 +771,81 @@ module ipse_reorder (
   end
 
   // TAG RECORDS
+  // The old tail's link and a stale mark are written at the odd edge after
+  // the take or context write, so that the tail and SA values cross the
+  // unit in a cycle of their own.
   logic [TAGS-1:0]   take_hit;
   logic [TAGS-1:0]   link_hit;
-  logic [TAGS-1:0]   done_hit;
-  logic [TAGS-1:0]   stale_hit;
   logic [TAGS-1:0]   release_hit;
   logic              tag_release;
+  logic              mark_pending;
+  logic [9:0]        mark_sa;
+  logic              link_reg_clk;
+  logic              mark_clk;
 
   assign tag_release = q1_valid & !q1_pseudo;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_pending <= 1'b0;
+      mark_pending <= 1'b0;
+    end else begin
+      link_pending <= tag_take & !append_empty;
+      mark_pending <= ctx_wr_mark;
+    end
+  end
+
+  clock_gate u_link_reg_gate (
+    .clk         (clk),
+    .enable      (tag_take),
+    .test_enable (test_enable),
+    .gated_clk   (link_reg_clk)
+  );
+
+  always_ff @(posedge link_reg_clk) begin
+    link_tail <= append_tail;
+    link_value <= tag_next;
+    link_sa <= tag_sa[9:5];
+    link_dir <= tag_dir;
+  end
+
+  clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (ctx_wr_mark),
+    .test_enable (test_enable),
+    .gated_clk   (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk) begin
+    mark_sa <= ctx_wr_sa;
+  end
+
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      take_hit[t] = tag_take & (tag_next == 7'(t));
-      link_hit[t] = tag_take & !append_empty & (append_tail == 7'(t));
-      done_hit[t] = accept & (intake_index == 7'(t));
-      stale_hit[t] = ctx_wr_mark & (rec_sa[t] == ctx_wr_sa);
+      take_hit[t] = tag_take & next_upper[t / 16] & next_lower[t % 16];
+      link_hit[t] = link_pending & (link_tail == 7'(t));
+      stale_hit[t] = mark_pending & (rec_sa[t] == mark_sa);
       release_hit[t] = tag_release & (q1_tag == 7'(t));
     end
   end
 
+  // A completion for a free or already done tag sets the done bit too:
+  // that bit is cleared when the tag is taken and is read only while the
+  // tag is outstanding, so no accept lookup sits in front of it.
   always_ff @(posedge clk) begin
-    rec_done <= (rec_done | done_hit) & ~take_hit;
-    rec_stale <= (rec_stale | stale_hit) & ~take_hit;
+    rec_done <= done_set & ~take_hit;
+    rec_stale <= stale_now & ~take_hit;
   end
 
   // Takes and releases fall on even edges, so tag_next is found at the odd
   // edge from a settled bitmap and is exact in the even cycle that may take
   // it. tag_avail follows a count of free tags and is exact in every cycle.
-  logic [7:0] free_count_next;
+  logic [23:0] lowest;
+  logic        none_left;
 
-  assign free_count_next = free_count - {7'd0, tag_take} + {7'd0, tag_release};
+  assign lowest = lowest_free(tag_free);
+  assign none_left = ((free_count == 8'd0) & (tag_take == tag_release))
+                   | ((free_count == 8'd1) & tag_take & !tag_release);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -588,12 +853,16 @@ module ipse_reorder (
       free_count <= 8'd128;
       tag_avail <= 1'b1;
       tag_next <= '0;
+      next_upper <= 8'd1;
+      next_lower <= 16'd1;
     end else begin
       tag_free <= (tag_free & ~take_hit) | release_hit;
-      free_count <= free_count_next;
-      tag_avail <= free_count_next != 8'd0;
+      free_count <= free_count - {7'd0, tag_take} + {7'd0, tag_release};
+      tag_avail <= !none_left;
       if (!slot_p1) begin
-        tag_next <= lowest_free(tag_free);
+        tag_next <= {index_of_8(lowest[23:16]), index_of_16(lowest[15:0])};
+        next_upper <= lowest[23:16];
+        next_lower <= lowest[15:0];
       end
     end
   end
@@ -602,9 +871,10 @@ module ipse_reorder (
     logic       record_clk;
     logic       link_clk;
     logic [9:0] sa;
-    logic       dir;
     logic [1:0] gen;
     logic [6:0] link;
+    logic [4:0] link_next_sa;
+    logic       link_next_dir;
 
     clock_gate u_record_gate (
       .clk         (clk),
@@ -615,7 +885,6 @@ module ipse_reorder (
 
     always_ff @(posedge record_clk) begin
       sa <= tag_sa;
-      dir <= tag_dir;
       gen <= tag_gen;
     end
 
@@ -627,13 +896,16 @@ module ipse_reorder (
     );
 
     always_ff @(posedge link_clk) begin
-      link <= tag_next;
+      link <= link_value;
+      link_next_sa <= link_sa;
+      link_next_dir <= link_dir;
     end
 
     assign rec_sa[t] = sa;
-    assign rec_dir[t] = dir;
     assign rec_gen[t] = gen;
     assign next_tag[t] = link;
+    assign next_sa[t] = link_next_sa;
+    assign next_dir[t] = link_next_dir;
   end
 
   // Q1
@@ -686,8 +958,8 @@ module ipse_reorder (
     q1_inbound <= pop_inbound;
     q1_tag <= pop_tag;
     q1_sa <= pop_sa;
-    q1_gen <= rec_gen[pop_tag];
-    q1_stale <= rec_stale[pop_tag];
+    q1_gen <= pop_gen;
+    q1_stale <= pop_stale;
     q1_seq_hit <= seq_hit;
     q1_cnt_hit <= cnt_hit;
   end
@@ -695,7 +967,6 @@ module ipse_reorder (
   // Q2 CHECKS
   logic [127:0]      ctx_word;
   logic [127:0]      seq_word;
-  logic [63:0]       cnt_word;
   logic [63:0]       cpl_seq;
   logic              cpl_icv;
   logic              sa_changed;
@@ -706,7 +977,6 @@ module ipse_reorder (
 
   assign ctx_word = ctx_rdata;
   assign seq_word = q1_seq_hit ? fwd_seq : seq_rdata;
-  assign cnt_word = q1_cnt_hit ? fwd_cnt : cnt_rdata;
   assign cpl_seq = buf_seq;
   assign cpl_icv = buf_info[63];
 
@@ -729,8 +999,8 @@ module ipse_reorder (
   logic              behind_near;
   logic [5:0]        offset;
   logic [5:0]        shift;
+  logic [7:0]        row_seen;
   logic              seen;
-  logic              fresh;
 
   assign win_top = seq_word[127:64];
   assign win_map = seq_word[63:0];
@@ -744,10 +1014,15 @@ module ipse_reorder (
   assign behind_near = (upper_same & !lower_above) | (upper_below & lower_above);
   assign offset = win_top[5:0] - cpl_seq[5:0];
   assign shift = cpl_seq[5:0] - win_top[5:0];
-  assign seen = win_map[offset];
-  assign fresh = ahead | (behind_near & !seen);
 
-  assign replay = q1_inbound & !fresh;
+  // The bitmap bit arrives last, so it is picked in two steps of eight,
+  // column first, and enters replay in its last gate.
+  for (genvar r = 0; r < 8; r++) begin : g_row
+    assign row_seen[r] = win_map[r * 8 + int'(offset[2:0])];
+  end
+
+  assign seen = row_seen[offset[5:3]];
+  assign replay = q1_inbound & !ahead & (!behind_near | seen);
   assign normal = !sa_changed & !icv_fail & !replay;
 
   always_comb begin
@@ -771,8 +1046,10 @@ module ipse_reorder (
   logic              q1_need_seq;
   logic              q1_need_cnt;
   logic [63:0]       tbl_count;
-  logic [127:0]      seq_read;
-  logic [63:0]       cnt_read;
+  logic              seq_from_bank;
+  logic              cnt_from_bank;
+  logic [127:0]      seq_kept;
+  logic [63:0]       cnt_kept;
   logic              q2_ahead;
   logic              q2_ahead_near;
   logic [5:0]        q2_shift;
@@ -791,8 +1068,11 @@ module ipse_reorder (
   assign q1_need_seq = q1_inbound;
   assign q1_need_cnt = !q1_pseudo | !q1_inbound;
   assign tbl_count = tbl_wdata[63:0];
-  assign seq_read = (q1_pseudo & tbl_write) ? tbl_wdata : seq_word;
-  assign cnt_read = (q1_pseudo & tbl_write) ? tbl_count : cnt_word;
+  // The bank words arrive late, so they join the forward register last
+  assign seq_from_bank = !q2_window & !(q1_pseudo & tbl_write) & !q1_seq_hit;
+  assign cnt_from_bank = !q2_count & !(q1_pseudo & tbl_write) & !q1_cnt_hit;
+  assign seq_kept = q2_window ? window_update : ((q1_pseudo & tbl_write) ? tbl_wdata : fwd_seq);
+  assign cnt_kept = q2_count ? cnt_update : ((q1_pseudo & tbl_write) ? tbl_count : fwd_cnt);
 
   // Q3 updates from the forward register
   assign map_ahead = q2_ahead_near ? ((fwd_seq[63:0] << q2_shift) | 64'd1) : 64'd1;
@@ -830,7 +1110,7 @@ module ipse_reorder (
   );
 
   always_ff @(posedge fwd_seq_clk) begin
-    fwd_seq <= q2_window ? window_update : seq_read;
+    fwd_seq <= seq_from_bank ? seq_rdata : seq_kept;
   end
 
   clock_gate u_fwd_cnt_gate (
@@ -841,7 +1121,7 @@ module ipse_reorder (
   );
 
   always_ff @(posedge fwd_cnt_clk) begin
-    fwd_cnt <= q2_count ? cnt_update : cnt_read;
+    fwd_cnt <= cnt_from_bank ? cnt_rdata : cnt_kept;
   end
 
   // Q2 REGISTER
