@@ -383,6 +383,12 @@ for their pins.
 Signals use M1 to M7. The grid uses M1 and M2 rails and straps on M8 and M9, with via stacks between
 them and down to the macros' M4 supply pins. The IR-drop limit is 3% per rail with 3 mW on each SRAM.
 
+The parent grid feeds the block from above through bumps on a 50 um pitch for each rail, with the
+VDD and VSS bump arrays offset from each other by 25 um in both axes. Each bump sits on a 16 um pad,
+and every M9 strap of the bump's net under that pad is a feed point. Only bumps whose pad lies
+wholly inside the L count. These points are the sources of the static IR-drop analysis, and the
+sign-off configuration lists them as written by ``scripts/power_sources.tcl``.
+
 Sizing
 ------
 

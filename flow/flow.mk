@@ -18,7 +18,7 @@ export BUILD_DIR := $(abspath $(BUILD))
 export RTL_FILES
 export TMPDIR := /tmp
 
-OPENROAD := openroad -no_splash -exit
+OPENROAD := stdbuf -oL openroad -no_splash -exit
 COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl
 SDC := constraints/func.sdc constraints/shift.sdc
 

@@ -34,31 +34,49 @@ proc clock_root {iterm} {
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set root [clock_root [$inst findITerm CLK]]
-  if {$root ni {clk aclk}} { error "scan flop [$inst getName] has no clock port behind it ($root)" }
+  set domain [clock_root [$inst findITerm CLK]]
+  if {$domain ni {clk aclk}} { error "scan flop [$inst getName] has no clock port behind it ($domain)" }
   lassign [$inst getLocation] x y
-  lappend flops [list $root $x $y $inst]
+  lappend flops [list $domain $x $y $inst]
 }
 if {![llength $flops]} { error "no scan flops to stitch" }
 
 # SERPENTINE ORDER
 # Bands of 1/32 of the die height, left to right in even bands and right to
-# left in odd ones, with the smaller domain first.
+# left in odd ones, with the smaller domain first. Flops of one clock gate
+# stay together, its group placed by its centroid, because a scan path
+# between two gated branches of the tree sees their skew as hold.
 set die_height [[$block getDieArea] dy]
 set band [expr {$die_height / 32}]
+proc serpentine {x y} {
+  global band
+  set row [expr {int($y / $band)}]
+  return [list $row [expr {$row % 2 ? -int($x) : int($x)}]]
+}
 set counts [dict create clk 0 aclk 0]
-foreach flop $flops { dict incr counts [lindex $flop 0] }
+set sums {}
+foreach flop $flops {
+  lassign $flop domain x y inst
+  dict incr counts $domain
+  set group [[[$inst findITerm CLK] getNet] getName]
+  dict lappend sums $group [list $x $y]
+}
+set centres {}
+dict for {group points} $sums {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points { set sx [expr {$sx + [lindex $point 0]}] ; set sy [expr {$sy + [lindex $point 1]}] }
+  dict set centres $group [serpentine [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
 set domain_order [expr {[dict get $counts aclk] <= [dict get $counts clk] ? {aclk clk} : {clk aclk}}]
 set keyed {}
 foreach flop $flops {
-  lassign $flop root x y inst
-  set row [expr {$y / $band}]
-  set along [expr {$row % 2 ? -$x : $x}]
-  lappend keyed [list [lsearch $domain_order $root] $row $along [$inst getName] $root $inst]
+  lassign $flop domain x y inst
+  set group [[[$inst findITerm CLK] getNet] getName]
+  lappend keyed [list [lsearch $domain_order $domain] {*}[dict get $centres $group] $group {*}[serpentine $x $y] [$inst getName] $domain $inst]
 }
-set ordered [lsort -integer -index 2 $keyed]
-set ordered [lsort -integer -index 1 $ordered]
-set ordered [lsort -integer -index 0 $ordered]
+set ordered $keyed
+foreach index {5 4 3 2 1 0} { set ordered [lsort -index $index [expr {$index == 3 ? "-ascii" : "-integer"}] $ordered] }
 
 # CHAINS
 set total [llength $ordered]
@@ -83,8 +101,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set lines {}
   set latches 0
   foreach member $members {
-    lassign $member order row along name root inst
-    if {$previous ne "" && $root ne [lindex $previous 0]} {
+    lassign $member order group_row group_along group row along name domain inst
+    if {$previous ne "" && $domain ne [lindex $previous 0]} {
       set launch [lindex $previous 1]
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$latches"]
       $latch setLocation {*}[$launch getLocation]
@@ -93,7 +111,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
       set net [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
       [$latch findITerm Q] connect $net
-      lappend lines "  [$latch getName] $lockup_cell $root"
+      lappend lines "  [$latch getName] $lockup_cell $domain"
       incr latches
       incr lockups
     }
@@ -103,8 +121,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set net [odb::dbNet_create $block "scan_chain_${chain}_[llength $lines]"]
       [$inst findITerm QN] connect $net
     }
-    lappend lines "  $name [[$inst getMaster] getName] $root"
-    set previous [list $root $inst]
+    lappend lines "  $name [[$inst getMaster] getName] $domain"
+    set previous [list $domain $inst]
   }
 
   # The port leaves its constant driver for the last stage's output

@@ -1,0 +1,58 @@
+# Writes the [power] sources of signoff/ipse.toml from the grid of a database:
+#   openroad -no_splash -exit scripts/power_sources.tcl > build/power_sources.toml
+# The parent grid lands each rail on bumps 50 um apart, VDD and VSS offset by
+# half a pitch in both axes, with a 16 um pad under each bump. Every M9 strap
+# of the bump's net under its pad is a feed point at the bump's height.
+set flow [file normalize [file dirname [info script]]/../flow]
+source $flow/settings.tcl
+set input [expr {[info exists ::env(SOURCES_DB)] ? $::env(SOURCES_DB) : "$build_dir/2_2_pdn.odb"}]
+if {![file exists $input]} { error "no database $input" }
+read_db $input
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+set pitch 50.0
+set pad 16.0
+set offsets {VDD 25.0 VSS 50.0}
+
+# L outline from the die polygon's bounding box
+set die [$block getDieArea]
+set width [expr {[$die dx] / $dbu}]
+set height [expr {[$die dy] / $dbu}]
+set half [expr {$width / 2}]
+proc in_l {x y} {
+  global width half height pad
+  set r [expr {$pad / 2}]
+  if {$x - $r < 0 || $y - $r < 0 || $x + $r > $width || $y + $r > $height} { return 0 }
+  if {$y + $r > $width && $x + $r > $half} { return 0 }
+  return 1
+}
+
+foreach {net_name offset} $offsets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "no net $net_name" }
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+  }
+  if {![llength $straps]} { error "$net_name has no M9 straps" }
+  set points {}
+  for {set y $offset} {$y < $height} {set y [expr {$y + $pitch}]} {
+    for {set x $offset} {$x < $width} {set x [expr {$x + $pitch}]} {
+      if {![in_l $x $y]} continue
+      set found 0
+      foreach strap $straps {
+        lassign $strap sx sy0 sy1
+        if {abs($sx - $x) <= $pad / 2 && $y >= $sy0 && $y <= $sy1} {
+          lappend points [format {["M9", %.3f, %.3f]} $sx $y]
+          incr found
+        }
+      }
+      if {!$found} { error "bump at $x $y lands on no $net_name strap" }
+    }
+  }
+  puts "sources.$net_name = \[[join $points {, }]\]"
+}
