@@ -15,10 +15,52 @@ SIGNOFF_OUT := build/signoff
 function-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
-ci: function-ci place check-floorplan signoff-early
+ci: function-ci place check-floorplan signoff-early scan-shift-placed check-cases
 
 # SIGN-OFF
 # Every level from a clean build to GDS, then every check of the command and
 # the project's own scripts.
 signoff: finish
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN)
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# What the sign-off command does not check, on the final database: the scan
+# shift through every chain, the four-state check, the SLVT share, the
+# floorplan and pin targets, and the clock trees against each other.
+FINAL := $(BUILD)/6_final.odb
+
+.PHONY: own-checks scan-shift scan-shift-placed clock-skew slvt-share check-final check-cases
+
+own-checks:
+	@status=0; \
+	for check in xcheck scan-shift slvt-share check-final clock-skew; do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+scan-shift: $(FINAL)
+	SCAN_DB=$(FINAL) SCAN_WORK=build/scan_shift scripts/scan_shift.sh
+
+scan-shift-placed: $(BUILD)/3_place.odb
+	SCAN_DB=$(BUILD)/3_place.odb SCAN_WORK=build/scan_shift_placed scripts/scan_shift.sh
+
+clock-skew: $(FINAL)
+	CLOCK_DB=$(FINAL) openroad -no_splash -exit scripts/clock_skew.tcl
+
+slvt-share: $(FINAL)
+	SLVT_INPUT=$(FINAL) openroad -no_splash -exit scripts/slvt_share.tcl
+
+check-final: $(FINAL)
+	CHECK_DB=$(FINAL) CHECK_REPORT=$(BUILD)/reports/check_final.rpt openroad -no_splash -exit scripts/check_floorplan.tcl
+	@cat $(BUILD)/reports/check_final.rpt
+
+# Every own check fails on its bad input
+check-cases: $(BUILD)/3_place.odb
+	openroad -no_splash -exit tests/cases/flow_checks_bad.tcl
+	openroad -no_splash -exit tests/cases/bad_floorplan.tcl
+	openroad -no_splash -exit tests/cases/clock_skew_bad.tcl
+	! SLVT_INPUT=tests/cases/slvt_heavy.v openroad -no_splash -exit scripts/slvt_share.tcl
+	SCAN_DB=$(BUILD)/3_place.odb tests/cases/scan_shift_bad.sh

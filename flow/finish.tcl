@@ -14,7 +14,10 @@ exec klayout -zz -rd def_file=$build_dir/6_final.def -rd gds_file=$build_dir/6_f
   -r [file dirname [info script]]/gds.py >@ stdout 2>@ stderr
 
 # REPORTS
-estimate_parasitics -global_routing
+# Global routes are not kept in the database, so the reports use the wires
+# extracted with the platform's rules, after the database and DEF are written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max -digits 1 > $report_dir/finish.rpt
 report_worst_slack -min -digits 1 >> $report_dir/finish.rpt
 report_tns -digits 1 >> $report_dir/finish.rpt
