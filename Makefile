@@ -13,7 +13,7 @@ SIGNOFF_OUT := build/signoff
 # its own checks, the early sign-off on the placed database and the floorplan
 # and scan targets.
 function-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 ci: function-ci place check-floorplan signoff-early scan-shift-placed check-cases
 

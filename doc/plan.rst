@@ -349,6 +349,8 @@ The outline is an L: a bounding box ``W`` wide and ``2W`` tall with its northeas
 (``W/2`` by ``W``) removed, where the cipher cluster sits. The L's area is ``1.5 W^2``. Utilization
 is cells, taps and macros over that area, on the floorplan after scan-flop replacement, and is 52%.
 ``W`` follows from the scan-replaced netlist by the floorplan script; the runs record gives it.
+On the RTL of f7a93f7 (run R05) ``W`` is 191.16 um, the L's area is 54,813.2 um2 and the bounding
+box is 191.16 um by 382.32 um (73,084.3 um2), at 52.02% utilization over the L.
 
 The long side runs north to south because every macro is 84 um or less tall and 16.7 um wide with
 its pins on one vertical edge on M4. A box twice as wide as tall would give arms about 95 um tall

@@ -42,7 +42,7 @@ committed files.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks lock, design, bench and mutants; the flow through global placement with its stage checks; the floorplan and scan check; the early sign-off on the placed database |
+| `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants; the flow through global placement with its stage checks; the floorplan and scan check; the early sign-off on the placed database |
 | `make bench` | every testbench run of `design.json` in Verilator |
 | `make xcheck` | the four-state check of the control outputs after reset (Icarus) |
 | `make model` | the two protocol models (Rumur), outside CI |
