@@ -514,8 +514,10 @@ response of ``TABLE_CMD`` comes when the access is complete. After a read the wo
      - counter word of SA ``index``
      - a pass-2 pseudo-packet
 
-Tables 2 and 3 name the same word. Software uses the one that matches the SA's direction; writing
-an SA's word through the other path while that SA has traffic gives an undefined word.
+Tables 2 and 3 name the same word. Software uses the one that matches the SA's direction. Once an
+SA's word has been written through one path, reading or writing it through the other gives an
+undefined word, with or without traffic, because each pass keeps the word in its own forward
+register.
 
 A pseudo-packet enters its pass in place of one packet (pass 1 skips one acceptance frame, or two
 for a context write; pass 2 skips one pop). It uses the same forward registers and write buffers as

@@ -7,24 +7,16 @@ unset_case_analysis [get_ports scan_en]
 
 # GLOBAL ROUTE
 # Signals stay on M2 to M7 and clocks on M4 to M7; M8 and M9 are the grid's.
+# Timing is repaired after the clock tree only. With global-route
+# parasitics, repair_design rerouted every net that it buffered and had not
+# finished after 24 minutes.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# A quarter of each layer held back left overflow that the router had not
-# removed after 35 minutes; a tenth converged in 8 with no overflow and at
-# most 47% use on any layer.
+# With a quarter of each layer held back the router was still removing
+# overflow after about 20 minutes; a tenth converged in 8 with no overflow
+# and at most 47% use on any layer.
 set_global_routing_layer_adjustment $signal_layers 0.10
 pin_access
 global_route -congestion_report_file $report_dir/route_congestion.rpt
-
-# REPAIR
-estimate_parasitics -global_routing
-repair_design
-# Setup repair works on the worst fifth of the failing endpoints only, to
-# bound its run time; hold is repaired everywhere.
-repair_timing -setup_margin 5 -hold_margin 10 -skip_last_gasp -repair_tns 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
-check_placement
 
 # FILL
 # Filler and decap cells go in before detailed routing, so the router sees

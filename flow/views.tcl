@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 
 # PARASITICS
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $view_dir/${design}_$corners.spef
 

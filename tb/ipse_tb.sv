@@ -216,6 +216,7 @@ module ipse_tb;
   logic         pk_cpl_icv [0:SLOTS-1];
   logic [15:0]  pk_cpl_length [0:SLOTS-1];
   logic         pk_p2_eligible [0:SLOTS-1];
+  logic         pk_p2_follow [0:SLOTS-1];   // taken behind the popped head of its queue
   logic [1:0]   pk_p2_state [0:SLOTS-1];    // 0 open, 1 exception awaited, 2 done
   logic [3:0]   pk_reason2 [0:SLOTS-1];
   logic         pk_obs2 [0:SLOTS-1];
@@ -388,6 +389,8 @@ module ipse_tb;
   int     parity_count [0:1];
   longint p2_candidate;
   longint p2_candidate_edge;
+  logic   follow_on;
+  int     follow_pass2;
 
   // TABLE ACCESS ACTIVITY
   logic   p1_access_active;
@@ -702,6 +705,8 @@ module ipse_tb;
     parity_count[1] = 0;
     p2_candidate = -1;
     p2_candidate_edge = 0;
+    follow_on = 1'b0;
+    follow_pass2 = 0;
     p1_access_active = 1'b0;
     p2_access_active = 1'b0;
     p1_bubbles = 0;
@@ -1457,6 +1462,22 @@ module ipse_tb;
     end
   endfunction
 
+  // Sets when a held completion becomes due; false when the packet is not in the cipher model
+  function automatic logic cipher_due_at(input int unsigned number, input longint due);
+    for (int i = 0; i < ci_count; i++) begin
+      if (ci_kind[ci_list[i]] == ENTRY_PACKET && ci_packet[ci_list[i]] == number) begin
+        ci_due[ci_list[i]] = due;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // First even edge after a completion taken at this edge
+  function automatic longint pop_edge(input longint taken);
+    return edge_even(taken) ? taken + 2 : taken + 1;
+  endfunction
+
   function automatic logic cipher_eligible(input int index, input longint oldest);
     if (ci_kind[index] == ENTRY_FLUSH) begin
       return ci_order[index] == oldest && (!cipher_hold_flush || flush_passes > 0);
@@ -1541,6 +1562,7 @@ module ipse_tb;
     pk_obs2[s] = 1'b0;
     pk_p2_state[s] = 2'd0;
     pk_p2_eligible[s] = 1'b0;
+    pk_p2_follow[s] = 1'b0;
     pk_tags_seen[s] = tags_busy + int'(sent - processed1);
     lookup = policy_lookup(packet_key(pk_data[s]), 1'b0, 0, '0);
     sa = lookup[127:0] >> 14;
@@ -1697,6 +1719,12 @@ module ipse_tb;
         tags_busy = tags_busy - 1;
       end
       tag_busy[ci_cpl[index][126:120]] = 1'b0;
+      // Once the head before it is popped, at the first even edge after its own completion, this
+      // completion heads the queue and the budget applies to it too
+      pk_p2_follow[s] = follow_on && p2_pending == 1 && p2_candidate >= 0 && pk_p2_eligible[slot(p2_candidate)]
+                        && pk_desc[slot(p2_candidate)][239:235] == pk_desc[s][239:235]
+                        && pk_qpos[s] == pk_qpos[slot(p2_candidate)] + 1
+                        && edge_number > pop_edge(p2_candidate_edge) && last_fwd_ready_low < edge_number - 12;
       if (p2_candidate >= 0 && edge_number <= p2_candidate_edge + 3) begin
         pk_p2_eligible[slot(p2_candidate)] = 1'b0;
       end
@@ -1814,6 +1842,16 @@ module ipse_tb;
       if (latency > 7) begin
         fail($sformatf("pass-2 latency %0d cycles for the completion taken at edge %0d, budget 7", latency,
                        pk_cpl_edge[s]));
+      end
+    end
+    if (pk_p2_follow[s] && last_fwd_ready_low < pk_cpl_edge[s] - 12) begin
+      follow_pass2 = follow_pass2 + 1;
+      if (latency > worst_pass2) begin
+        worst_pass2 = latency;
+      end
+      if (latency > 7) begin
+        fail($sformatf("pass-2 latency %0d cycles for the completion taken at edge %0d behind the head of its queue, budget 7",
+                       latency, pk_cpl_edge[s]));
       end
     end
     pk_obs2[s] = 1'b1;

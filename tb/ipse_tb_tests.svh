@@ -226,6 +226,57 @@
   endtask
 
   // LATENCY
+  // Two completions share one queue. The second arrives 1 to 4 edges after the first is popped, and
+  // the first is taken on both parities. One edge after the pop the queue is still advancing its
+  // head, and the completion must still go straight from the intake register. Each of the 32 queues
+  // gets its own outbound SA (64 to 95) and takes that case on both parities.
+  task automatic head_pair(input logic [9:0] sa, input int gap, input int lead);
+    int unsigned first;
+    int unsigned second;
+    longint start;
+    longint popped;
+    sa_hold[sa] = 1'b1;
+    first = push_for_sa(sa);
+    second = push_for_sa(sa);
+    wait_descriptors(second);
+    wait_edges(12);
+    start = edge_number + 4 + lead;
+    popped = pop_edge(start + 1);
+    if (!cipher_due_at(first, start) || !cipher_due_at(second, popped + gap - 1)) begin
+      fail($sformatf("bench: held completions of SA %0d not found in the cipher model", sa));
+    end
+    sa_hold[sa] = 1'b0;
+    wait_output(second);
+    if (pk_cpl_edge[slot(first)] != start + 1 || pk_cpl_edge[slot(second)] != popped + gap) begin
+      fail($sformatf("bench: completions of SA %0d taken at edges %0d and %0d, planned %0d and %0d", sa,
+                     pk_cpl_edge[slot(first)], pk_cpl_edge[slot(second)], start + 1, popped + gap));
+    end
+    drain();
+  endtask
+
+  task automatic head_behind_pop();
+    int counted;
+    /*verilator unroll_disable*/
+    for (int q = 0; q < 32; q++) begin
+      configure_sa(10'(64 + q), 1'b0, 1'b1, '0);
+    end
+    cipher_order = ORDER_OLDEST;
+    cipher_gap_percent = 0;
+    follow_on = 1'b1;
+    counted = follow_pass2;
+    /*verilator unroll_disable*/
+    for (int q = 0; q < 32; q++) begin
+      head_pair(10'(64 + q), 1, 0);
+      head_pair(10'(64 + q), 1, 1);
+      head_pair(10'(64 + q), 2 + q % 3, q % 2);
+    end
+    follow_on = 1'b0;
+    if (follow_pass2 - counted != 96) begin
+      fail($sformatf("latency run: %0d of 96 completions behind a popped head met the budget rules",
+                     follow_pass2 - counted));
+    end
+  endtask
+
   // R2 completions on both parities, R8 the budgets held while software accesses the tables
   task automatic test_latency();
     int unsigned number;
@@ -258,10 +309,11 @@
       end
     join
     drain();
+    head_behind_pop();
     $display("FIGURE pass1_latency_cycles %0d", worst_pass1);
     $display("FIGURE pass2_latency_cycles %0d", worst_pass2);
-    $display("latency: %0d pass-1 and %0d pass-2 packets under the budget rules, %0d and %0d completions on even and odd edges",
-             eligible_pass1, eligible_pass2, parity_count[0], parity_count[1]);
+    $display("latency: %0d pass-1 and %0d pass-2 packets under the budget rules, %0d and %0d completions on even and odd edges, %0d behind a popped head",
+             eligible_pass1, eligible_pass2, parity_count[0], parity_count[1], follow_pass2);
     if (eligible_pass1 < 100 || eligible_pass2 < 100 || parity_count[0] < 20 || parity_count[1] < 20) begin
       fail("latency run: too few packets met the conditions of the budgets");
     end
@@ -795,6 +847,45 @@
     end
   endtask
 
+  // SEQUENCE WORD OF AN IDLE SA WHILE ITS BANK IS BUSY
+  // Four inbound SAs of one bank, in four queues, fail their ICV at full rate, so the bank is read by
+  // pass 1 at every even edge and by pass 2 at every odd edge, and no buffered write can retire. A
+  // table 2 write to an idle SA of that bank stays in the pass-1 buffer, and the table 3 read that
+  // follows names the same word, so it must return the written word. Two rounds fill both pass-1
+  // entries, and every bank takes its turn.
+  task automatic buffered_word_other_path(input int bank);
+    logic [9:0] stream [0:3];
+    logic [9:0] idle_sa;
+    logic [127:0] word;
+    int unsigned last;
+    idle_sa = 10'(160 + bank);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      stream[i] = 10'(128 + 8*i + bank);
+      configure_sa(stream[i], 1'b1, 1'b0, {64'd300, 64'b0});
+    end
+    configure_sa(idle_sa, 1'b0, 1'b1, '0);
+    default_modes();
+    cipher_delay_min = 24;
+    cipher_delay_max = 30;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 400; i++) begin
+      sa_next_seq[stream[i % 4]] = sa_next_seq[stream[i % 4]] + 64'd1;
+      last = push_inbound_number(stream[i % 4], sa_next_seq[stream[i % 4]][31:0] - 32'd1, 1'b0);
+    end
+    wait_edges(150);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      table_write_word(TABLE_SEQ_OUT, idle_sa, 0, {random32(), random32(), 64'b0});
+      table_read_word(TABLE_SEQ_IN, idle_sa, 0, word);
+    end
+    if (sent > last) begin
+      fail($sformatf("the ICV stream on bank %0d ended before the table accesses", bank));
+    end
+    drain();
+    check_sa_words(idle_sa);
+  endtask
+
   // R5, R8, S5: TABLE ACCESSES RACING A FULL-RATE TUNNEL
   task automatic test_axi_race();
     logic [127:0] word;
@@ -868,6 +959,11 @@
     cipher_delay_min = 4;
     cipher_delay_max = 12;
     window_write_race(46, 12);
+    check_counters();
+    /*verilator unroll_disable*/
+    for (int bank = 0; bank < 4; bank++) begin
+      buffered_word_other_path(bank);
+    end
     check_counters();
   endtask
 
