@@ -6,7 +6,11 @@ read_constraints $root/constraints/func.sdc
 # OUTPUTS
 write_stage 6_final
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $build_dir/6_final.v
+set fillers {}
+foreach cell $fill_cells {
+  foreach vt $vt_all { lappend fillers [regsub {_L$} $cell _$vt] }
+}
+write_verilog -remove_cells [list $tap_cell {*}$fillers] $build_dir/6_final.v
 write_sdc $build_dir/6_final.sdc
 
 # GDS

@@ -21,16 +21,17 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt
 # FILL
 # Filler and decap cells go in before detailed routing, so the router sees
 # them; decaps added after routing can break spacing to the wires.
-filler_placement $fill_cells
+# Every cell flavour in the rows needs fillers of its own implant.
+set fillers {}
+foreach cell $fill_cells {
+  foreach vt $vt_all { lappend fillers [regsub {_L$} $cell _$vt] }
+}
+filler_placement $fillers
 global_connect
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_signal_layer \
-  -droute_end_iter 64 -verbose 1
-set violations 0
-set drc [open $report_dir/route_drc.rpt]
-foreach line [split [read $drc] \n] { if {[string match "violation type*" $line]} { incr violations } }
-close $drc
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [drt::detailed_route_num_drvs]
 
 # REPORTS
 estimate_parasitics -global_routing
