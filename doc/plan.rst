@@ -378,6 +378,14 @@ that one column of macros would close.
      - counter banks, outer header, exception buffer, forwarding arbiter
      - ``fwd_`` on the south face
 
+The three policy ways stand in one row at the north face, west, middle and east, with their pins
+facing the two gaps between them. Two context and sequence bank pairs sit at the upper arm's base
+with their channels open towards the lower arm, and two sit under the notch against its south edge,
+so that the four pairs surround the inner corner and the lower arm's top west of the corner stays
+free for the SA unit and the bank logic. The counter banks are two facing pairs against the lower
+arm's south and east faces, and the completion buffer halves face each other at the east face
+between the counter and bank rows.
+
 ``clk``, the resets and ``scan_`` go on the lower arm's west face. The 576-bit header crosses the
 upper arm over the policy ways on M5 to M7. Macros stay in R0 or MY and keep a channel wide enough
 for their pins.

@@ -99,29 +99,34 @@ set low [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getHeight] / doubl
 set pair [expr {2 * $wide + $pin_channel}]
 
 # POLICY WAYS
-# Two columns of at most two along the upper arm's outer edges, flush north,
-# with their pins facing the compare logic between them.
+# One row of three flush north, with the pins of the west way facing the
+# first gap and those of the middle and east ways facing the second. The bank
+# pairs at the arm's base leave no room for a second row.
 set ways [dict get $groups way]
-if {[llength $ways] > 4} { error "the upper arm holds four ways in two columns of two" }
-foreach name $ways index [lsort -integer [lrange {0 1 2 3} 0 [expr {[llength $ways] - 1}]]] {
-  set y [expr {$height - $edge - $tall - ($index / 2) * ($tall + $stack_gap)}]
-  if {$index % 2 == 0} {
-    put_macro $name $edge $y MY
-  } else {
-    put_macro $name [expr {$half - $edge - $wide}] $y R0
-  }
-}
+if {[llength $ways] != 3} { error "the north row holds three ways" }
+set gap [expr {($half - 2 * $edge - 3 * $wide) / 2}]
+set y [expr {$height - $edge - $tall}]
+put_macro [lindex $ways 0] $edge $y MY
+put_macro [lindex $ways 2] [expr {$edge + $wide + $gap}] $y MY
+put_macro [lindex $ways 1] [expr {$half - $edge - $wide}] $y R0
 
 # CONTEXT AND SEQUENCE BANKS
-# One row under the inner corner, flush with the upper arm's base and the east
-# face. Each bank's context and sequence macros face one shared pin channel.
+# Two pairs at the upper arm's base and two under the notch, around the
+# inner corner. Each bank's context and sequence macros face one channel.
 set contexts [dict get $groups ctx]
 set sequences [dict get $groups seq]
 for {set bank 0} {$bank < 4} {incr bank} {
-  set x [expr {$width - $edge - (4 - $bank) * $pair - (3 - $bank) * $stack_gap}]
-  set y [expr {$width - $edge - $tall}]
-  put_macro [lindex $contexts $bank] $x $y MY
-  put_macro [lindex $sequences $bank] [expr {$x + $wide + $pin_channel}] $y R0
+  if {$bank < 2} {
+    set x [expr {$edge + $bank * ($pair + $stack_gap)}]
+    set y $width
+    set snap up
+  } else {
+    set x [expr {$width - $edge - (4 - $bank) * $pair - (3 - $bank) * $stack_gap}]
+    set y [expr {$width - $edge - $tall}]
+    set snap down
+  }
+  put_macro [lindex $contexts $bank] $x $y MY $snap
+  put_macro [lindex $sequences $bank] [expr {$x + $wide + $pin_channel}] $y R0 $snap
 }
 
 # COUNTER BANKS

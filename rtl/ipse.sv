@@ -91,6 +91,8 @@ module ipse #(
   logic [9:0]   tbl_index;
   logic [2:0]   tbl_way;
   logic         tbl_write;
+  logic         tbl_load;
+  logic         tbl_write_next;
   logic [127:0] tbl_wdata;
   logic         policy_tbl_done;
   logic [127:0] policy_tbl_rdata;
@@ -210,7 +212,8 @@ module ipse #(
     .tbl_table        (tbl_table),
     .tbl_index        (tbl_index),
     .tbl_way          (tbl_way),
-    .tbl_write        (tbl_write),
+    .tbl_load         (tbl_load),
+    .tbl_write_next   (tbl_write_next),
     .tbl_wdata        (tbl_wdata),
     .tbl_done         (policy_tbl_done),
     .tbl_rdata        (policy_tbl_rdata),
@@ -248,7 +251,8 @@ module ipse #(
     .p3_meta          (p3_meta),
     .p3_slot          (p3_slot),
     .tbl_table        (tbl_table),
-    .tbl_write        (tbl_write),
+    .tbl_load         (tbl_load),
+    .tbl_write_next   (tbl_write_next),
     .tbl_wdata        (tbl_wdata),
     .tbl_done         (sa_tbl_done),
     .tbl_rdata        (sa_tbl_rdata),
@@ -347,7 +351,8 @@ module ipse #(
     .tbl_start        (tbl_start),
     .tbl_table        (tbl_table),
     .tbl_index        (tbl_index),
-    .tbl_write        (tbl_write),
+    .tbl_load         (tbl_load),
+    .tbl_write_next   (tbl_write_next),
     .tbl_wdata        (tbl_wdata),
     .tbl_done         (reorder_tbl_done),
     .tbl_rdata        (reorder_tbl_rdata),
@@ -438,6 +443,8 @@ module ipse #(
     .tbl_index        (tbl_index),
     .tbl_way          (tbl_way),
     .tbl_write        (tbl_write),
+    .tbl_load         (tbl_load),
+    .tbl_write_next   (tbl_write_next),
     .tbl_wdata        (tbl_wdata),
     .policy_tbl_done  (policy_tbl_done),
     .policy_tbl_rdata (policy_tbl_rdata),

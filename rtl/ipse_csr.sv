@@ -36,6 +36,8 @@ module ipse_csr #(
   output logic [9:0]   tbl_index,
   output logic [2:0]   tbl_way,
   output logic         tbl_write,
+  output logic         tbl_load,       // tbl_write loads at this edge
+  output logic         tbl_write_next,
   output logic [127:0] tbl_wdata,
   input  logic         policy_tbl_done,
   input  logic [127:0] policy_tbl_rdata,
@@ -428,6 +430,8 @@ module ipse_csr #(
   end
 
   assign table_load = table_done & ~tbl_write;
+  assign tbl_load = exec_start;
+  assign tbl_write_next = core_wdata[15];
 
   clock_gate u_table_gate (
     .clk         (clk),

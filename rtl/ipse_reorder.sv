@@ -28,7 +28,8 @@ module ipse_reorder (
   input  logic            tbl_start,
   input  logic [2:0]      tbl_table,
   input  logic [9:0]      tbl_index,
-  input  logic            tbl_write,
+  input  logic            tbl_load,
+  input  logic            tbl_write_next,
   input  logic [127:0]    tbl_wdata,
   output logic            tbl_done,
   output logic [127:0]    tbl_rdata,
@@ -64,6 +65,20 @@ module ipse_reorder (
 
   output logic            ev_cpl_dropped
 );
+
+  // TABLE WRITE FLAG
+  // A copy of the CSR's flag, loaded at the same edge, so that its many
+  // loads here are not driven from the CSR in the north
+  (* keep *)
+  logic tbl_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_write <= 1'b0;
+    end else if (tbl_load) begin
+      tbl_write <= tbl_write_next;
+    end
+  end
 
   localparam int TAGS = 128;
   localparam int QUEUES = 32;

@@ -21,7 +21,8 @@ module ipse_sa (
 
   // TABLE ACCESS
   input  logic [2:0]   tbl_table,
-  input  logic         tbl_write,
+  input  logic         tbl_load,
+  input  logic         tbl_write_next,
   input  logic [127:0] tbl_wdata,
   output logic         tbl_done,
   output logic [127:0] tbl_rdata,
@@ -69,6 +70,20 @@ module ipse_sa (
 
   output logic         ev_desc_sent
 );
+
+  // TABLE WRITE FLAG
+  // A copy of the CSR's flag, loaded at the same edge, so that its many
+  // loads here are not driven from the CSR in the north
+  (* keep *)
+  logic tbl_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_write <= 1'b0;
+    end else if (tbl_load) begin
+      tbl_write <= tbl_write_next;
+    end
+  end
 
   localparam logic [3:0] REASON_NONE            = 4'd0;
   localparam logic [3:0] REASON_BYPASS          = 4'd1;
