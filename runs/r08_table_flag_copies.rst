@@ -61,5 +61,21 @@ sequence increment, about 17 levels. Placement alone will not close them. The ou
 ``fwd_data`` also still sit away from the south face, where the counter banks take much of the
 edge.
 
-Not run on this netlist: the clock tree, routing and sign-off. The routed run R06 has the RTL and
-floorplan of R05.
+The clock-tree stage was then run on this placement and failed. Setup repair ended at -231.7 ps
+on 86 endpoints, but hold repair stopped at the resizer's buffer limit:
+
+.. code-block:: text
+
+   final |  58 | 3060 | 115 | 2 | 308 | +0.1% | -231.678 | ... | 86 | u_reorder.q2_reason\[0\]
+   [INFO RSZ-0046] Found 9733 endpoints with hold violations.
+   final |   0 | 14950 |   0 | +3.6% | -61.836 | -38044.062 | u_banks.u_seq_bank_3.u_macro/wd_in[89]
+   [INFO RSZ-0032] Inserted 14950 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+As in R05, the hold misses come from the tree's skew. On the R05 tree the register groups behind
+the 400 clock gates had mean insertion delays from 460 to 585 ps at SS, and single groups spread by
+up to 120 ps (the ``fwd_`` output registers, 576 flops behind one gate along the south face). The
+tree builder puts the 414 clock gates on a macro net of their own ("Clock net clk for macros has
+414 sinks") and reports an average sink wire length of 406 um there, against 153 um for the
+ungated registers. The tree must be rebuilt before timing
+repair can work; routing and sign-off were not run on this netlist.

@@ -58,3 +58,53 @@ beside this file.
      - not run
      - 10,213
      - ``r04_ci_clean_checkout.rst``
+   * - R05
+     - f7a93f7
+     - clock tree
+     - -237 (placed), -228 (tree)
+     - -18.8 (placed), -52.6 (tree)
+     - -72.9 after 13,331 hold buffers
+     - not run
+     - not run
+     - 10,663 (placed), 12,867 (tree)
+     - ``r05_place_cts_new_rtl.rst``
+   * - R06
+     - f7a93f7, flow of 2175313
+     - detailed routing, not finished
+     - not measured
+     - not measured
+     - as R05
+     - none at global route
+     - about 40,000 in the second iteration
+     - as R05, plus fillers
+     - ``r06_route.rst``
+   * - R07
+     - f7a93f7, banks around the inner corner
+     - global placement
+     - -231
+     - -24.9
+     - not run
+     - not run
+     - not run
+     - not kept
+     - ``r07_banks_around_corner.rst``
+   * - R08
+     - e4aa7ba
+     - clock tree, failed (RSZ-0060)
+     - -209 (placed), -232 (tree)
+     - -15.5 (placed)
+     - -61.8 after 14,950 hold buffers
+     - not run
+     - not run
+     - 10,501
+     - ``r08_table_flag_copies.rst``
+   * - R09
+     - 10309d6
+     - global placement
+     - -246
+     - -8.6
+     - not run
+     - not run
+     - not run
+     - 10,514
+     - ``r09_fwd_pins_west.rst``
