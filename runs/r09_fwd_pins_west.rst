@@ -44,4 +44,12 @@ how much the placement of that path varies from run to run. Nearly all of the re
 sequence read paths of both passes, which need an RTL change: the SRAM's clock to output with its
 derate takes 240 ps, and the merge, compare and increment after it take another 500 ps or more.
 
-Not run on this floorplan: the clock tree, routing and sign-off.
+A probe then built the clock tree on this placement with the tree part of ``flow/cts.tcl`` alone
+(no repair). The 14,699 register clock pins of both clocks arrive from 394 to 532 ps at SS, mean
+469 ps and standard deviation 19.5 ps; the widest single group is again the ``fwd_`` output
+registers behind one clock gate (394 to 472 ps), and the four header-store groups arrive 13 to 21 ps
+after the input registers that feed them on average, and up to 79 ps after them at the extremes,
+which the straight copies between them see as hold. A second probe with ``-balance_levels`` built the same
+tree, because this version ignores the option (``CTS-0132 -balance_levels is obsolete``).
+
+Not run on this floorplan: timing repair after the tree, routing and sign-off.
