@@ -14,9 +14,11 @@ the northeast, macros in grey and cells coloured by unit (policy blue, SA orange
 reorder red, outer purple, CSR cyan; cells that synthesis renamed in grey). The policy ways stand in
 one row at the north face and the context and sequence banks surround the inner corner.
 
-**This revision is not signed off.** The flow runs from synthesis through the clock tree with its
-stage checks; global routing converges, but no detailed routing has finished yet, so there is no
-GDS and no whole sign-off run. Timing at placement is not yet within 5% of the period, and the
+**This revision is not signed off.** The flow runs through global placement with its stage checks.
+On the netlist of R08 the clock-tree stage stopped in hold repair at the resizer's buffer limit; on
+the earlier floorplan (R05, R06) the tree stage passed and global routing converged, but detailed
+routing had not finished when this revision was committed, so there is no GDS and no whole sign-off
+run. Timing at placement is not yet within 5% of the period, and the
 clock tree leaves too much skew. `signoff/pending` lists every open item with its figure, and
 `runs/runs.rst` has a record of each run.
 
