@@ -29,22 +29,40 @@ reached detailed routing, each on a fault of the script that the earlier stages 
      - ``detailed_route`` stopped at ``DRT-0509 -bottom_routing_layer is deprecated``.
      - the layers come from ``set_routing_layers``
 
-The fifth attempt routed globally, placed 116,633 fillers and started detailed routing.
+The fifth attempt routed globally, placed 116,633 fillers and ran detailed routing. The violations
+fell in each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - violations at its end
+     - 43,585
+     - 11,730
+     - 10,693
+     - 1,245
+     - 284
+     - 78
 
 .. code-block:: text
 
    [INFO DPL-0001] Placed 116633 filler instances.
-   [INFO DRT-0195] Start 0th optimization iteration.
-       Completing 100% with 43585 violations.
-   [INFO DRT-0195] Start 1st optimization iteration.
-       Completing 30% with 40468 violations.
+   Total wire length = 1279227 um.
+   Total number of vias = 1104266.
+   [INFO DRT-0195] Start 6th guides tiles iteration.
+       Completing 20% with 78 violations.
 
-Detailed routing had not finished when this revision was committed, so there is no routed database,
-no GDS and no sign-off run from it. Each iteration took about half an hour on 8 threads at about
-15 GB. The violation count after the first iteration is high for a design whose global routing
-used at most 47% of any layer, which points at local congestion; the pin channels of the bank pairs
-(12 um wide, two macros of about 400 signal pins each on their M4 edges) are the first suspects, and
-the violation report of a finished run will show whether they are.
+Iterations 0 to 2 took about half an hour each on 8 threads at up to 20 GB, and iterations 3 to 5
+took 11, 3 and 2 minutes. Iteration 6 was still running when this revision was committed,
+and the run was stopped there, so there is no routed database, no GDS and no sign-off run from it.
+The stage had run for about 2 hours 20 minutes by then, 1 hour 50 of it in detailed routing. The layout was
+routed on the R05 floorplan, which R07 to R09 have since replaced.
 
 The finish stage was tried on a copy of the clock-tree database: it wrote the database, DEF,
 netlist, SDC and a GDS with the kit's cell layouts merged in, and the sign-off grid check passed on

@@ -75,7 +75,7 @@ beside this file.
      - not measured
      - as R05
      - none at global route
-     - about 40,000 in the second iteration
+     - 78 after iteration 5; stopped in iteration 6
      - as R05, plus fillers
      - ``r06_route.rst``
    * - R07

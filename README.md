@@ -89,8 +89,8 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
   13,000 buffers (R05). On the R08 netlist hold repair stopped at the resizer's buffer limit after
   14,950 buffers. The tree around the 414 clock gates must be rebuilt first.
 - Routing. Global routing converges with a tenth of each layer held back; detailed routing of R06
-  had not finished when this revision was committed, so GDS, DRC, LVS, IR drop, power and the whole
-  sign-off run are still to come.
+  came down to 78 violations after six iterations and was stopped in the seventh when this revision
+  was committed, so GDS, DRC, LVS, IR drop, power and the whole sign-off run are still to come.
 - RTL freeze is not declared, because the timing above still calls for RTL changes.
 - Mutants 92 and 101 of the sign-off draw survive. 92 changes only the order of a simultaneous
   AXI4-Lite read and write after an AXI reset, which the interface leaves free; for 101 no
