@@ -362,6 +362,21 @@ four edges after it rises. The minimum low time of four cycles of the reset's cl
 retiming and leaves one edge with the logic in reset. In test mode the internal resets follow the
 ports.
 
+The clock-tree stage shapes the tree that the builder makes in five ways.
+
+- Clock gates with more than 64 registers are split into copies, each taking a compact cluster of
+  the registers, so that no gate's subtree is much deeper than the rest.
+- Each SRAM clock pin gets a buffer pair fed from an ungated tree net whose arrival puts the pin
+  30 ps ahead of the registers' mean. An SRAM whose input or output paths miss by less than 25 ps
+  is moved toward the side with slack, by what that side needs, within -30 to +60 ps.
+- The ``aclk`` root gets buffers until both trees have the same mean register arrival.
+- Register clock pins over 45 ps of slew at the slow corner (estimated wires) are clustered within
+  30 um and given a buffer per cluster. Routed slews have come out up to 1.5 times the estimate,
+  and the limit is 60 ps at the typical corner.
+- Registers on port paths, whose budgets count from the mean arrival, are moved to buffers of their
+  own until each is within 25 ps of the mean. The limit is 5% of the period (41.65 ps) at every
+  corner.
+
 Full scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Every clock gate's test enable
 is ``scan_en``. In ``shift`` both clock ports take the 100 MHz tester clock. A chain that crosses
 from one clock domain to the other has a lockup latch, and no chain ends on a synchronizer's first

@@ -280,13 +280,30 @@ proc tune_pairs {first last} {
 tune_pairs 2 4
 
 # SRAM SKEW
-# Each SRAM is then moved along the tree by half the difference between the
-# worst setup slack of the paths out of it and into it. On R12 the sequence
-# banks' write data missed by up to 112 ps while their read paths missed by
-# at most 38, and the counter banks' read paths had over 170 ps to spare.
-# The shift stays within -30 to +60 ps, because each picosecond later is a
-# picosecond more hold delay on every SRAM input.
-# Slacks are in the timer's unit, ps.
+# An SRAM whose input or output paths miss by less than a margin is moved
+# along the tree toward the side with slack, by what that side needs but never
+# past the point where both sides have equal slack; where both sides miss it
+# goes to that point. On R12 the sequence banks' write data missed by up to
+# 112 ps while their read paths missed by at most 38. R18 moved every counter
+# bank 60 ps later by half the difference although both of its sides passed,
+# and each picosecond later is a picosecond more hold delay on every SRAM
+# input, so an SRAM whose sides both pass now stays where it is.
+# The shift stays within -30 to +60 ps. Slacks are in the timer's unit, ps.
+set skew_margin 25.0
+proc sram_shift {slack_in slack_out} {
+  global skew_margin
+  set balance [expr {($slack_out - $slack_in) / 2}]
+  if {$slack_in >= $skew_margin && $slack_out >= $skew_margin} {
+    set shift 0.0
+  } elseif {$slack_in < $skew_margin && $slack_out < $skew_margin} {
+    set shift $balance
+  } elseif {$slack_in < $skew_margin} {
+    set shift [expr {min($skew_margin - $slack_in, $balance)}]
+  } else {
+    set shift [expr {max($slack_out - $skew_margin, $balance)}]
+  }
+  return [expr {min(max($shift, -30.0), 60.0)}]
+}
 proc pin_slack {pins} {
   set worst ""
   foreach pin $pins {
@@ -312,7 +329,7 @@ foreach pair $pairs {
   set slack_in [pin_slack $inputs]
   set slack_out [pin_slack $outputs]
   if {$slack_in eq "" || $slack_out eq ""} continue
-  set shift [expr {min(max(($slack_out - $slack_in) / 2, -30.0), 60.0)}]
+  set shift [sram_shift $slack_in $slack_out]
   dict set target_of $name [expr {$target + $shift * 1e-12}]
   puts [format "SRAM skew %-32s in %6.1f ps, out %6.1f ps, shift %5.1f ps" $name $slack_in $slack_out $shift]
 }
@@ -371,6 +388,156 @@ while {$gap > $step / 2 && $added < 40} {
   set gap [expr {[mean_arrival clk] - [mean_arrival axi_clk]}]
 }
 puts [format "tree balance: %d buffers at the aclk root, clk minus axi_clk %.1f ps" $added [expr {$gap * 1e12}]]
+
+# CLOCK PIN SLEW
+# Clock pins may see at most 60 ps of slew at the typical corner. On R16 the
+# routed wires gave 188 pins over it, on upper tree nets up to 190 um long
+# that also drove registers; routed slews came out up to 1.5 times the
+# estimate (one in ten pins) and slow slews 1.14 times typical. Pins over
+# 45 ps at the slow corner are therefore grouped into clusters of at most
+# 30 um half perimeter, and each cluster gets a buffer at its centroid, fed
+# by the pins' own clock net. This runs before and after the port registers
+# are moved.
+set slew_limit 45.0
+set cluster_span 30000
+set buffers_added 0
+proc span_clusters {loads span} {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || $width + $height <= $span} { return [list $loads] }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [span_clusters [lrange $sorted 0 [expr {$middle - 1}]] $span] [span_clusters [lrange $sorted $middle end] $span]]
+}
+
+# One buffer per cluster of the clock pins in iterms, fed by net
+proc cluster_buffers {net iterms master prefix} {
+  global block cluster_span buffers_added
+  set loads [lmap iterm $iterms { list $iterm {*}[[$iterm getInst] getLocation] }]
+  foreach cluster [span_clusters $loads $cluster_span] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${prefix}_$buffers_added"]
+    set out [odb::dbNet_create $block "${prefix}_${buffers_added}_y"]
+    $out setSigType CLOCK
+    set sx 0
+    set sy 0
+    foreach load $cluster {
+      lassign $load iterm x y
+      incr sx $x
+      incr sy $y
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {$sx / [llength $cluster]}] [expr {$sy / [llength $cluster]}]
+    $buffer setPlacementStatus PLACED
+    incr buffers_added
+  }
+}
+
+proc fix_clock_slew {rounds} {
+  global block slew_limit
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $slew_limit} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend over [[$iterm getNet] getName] $iterm
+    }
+    puts [format "clock pin slew: round %d, %d nets with pins over %.0f ps" $round [dict size $over] $slew_limit]
+    if {![dict size $over]} break
+    dict for {name iterms} $over { cluster_buffers [$block findNet $name] $iterms BUFx8_ASAP7_75t_L clock_leaf }
+  }
+}
+fix_clock_slew 3
+
+# PORT REGISTERS
+# Registers on port paths must be clocked within 41.65 ps of the mean
+# register arrival at every corner. Behind the split gates R18's came out up
+# to 83 ps early (p0_meta, desc_data, intake_seq) and 66 ps late (exc_pick).
+# An early group on a clock net moves to a buffer below that net, one more
+# buffer each round. A late group moves to a buffer of its own fed by the
+# input net of its driver, or of the driver above when that driver is one of
+# these buffers. Moving late registers straight onto the upper net, as a
+# first try did, left them on 130 um nets with 80 ps of slew.
+set port_window 25.0
+set functional_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[string match scan_* $name] || $name in {clk aclk rst_core_n rst_axi_n}} continue
+  lappend functional_inputs $port
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} { lappend functional_outputs $port }
+}
+set port_pins {}
+foreach path [find_timing_paths -from $functional_inputs -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
+  lappend port_pins [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to $functional_outputs -path_delay max -group_path_count 20000 -endpoint_path_count 16 -unique_paths_to_endpoint] {
+  lappend port_pins [get_property $path startpoint]
+}
+set port_insts {}
+foreach pin $port_pins {
+  if {[get_property $pin is_port]} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm CLK]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set port_insts [$inst getName] $iterm }
+}
+set port_iterms [dict values $port_insts]
+puts "port registers: [llength $port_iterms] clock pins"
+proc port_offsets {} {
+  global port_iterms
+  set mean [mean_arrival clk]
+  set offsets {}
+  foreach iterm $port_iterms {
+    set time [slow_arrival $iterm clk]
+    if {$time ne ""} { lappend offsets $iterm [expr {($time - $mean) * 1e12}] }
+  }
+  return $offsets
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+  return ""
+}
+proc is_buffer {inst} {
+  expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]}
+}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set early {}
+  set late {}
+  foreach {iterm offset} [port_offsets] {
+    set net [$iterm getNet]
+    if {$offset < -$port_window} { dict lappend early [$net getName] $iterm }
+    if {$offset > $port_window} { dict lappend late [$net getName] $iterm }
+  }
+  puts [format "port registers: round %d, %d nets early, %d nets late" $round [dict size $early] [dict size $late]]
+  if {![dict size $early] && ![dict size $late]} break
+  dict for {name iterms} $early { cluster_buffers [$block findNet $name] $iterms BUFx8_ASAP7_75t_L clock_port }
+  dict for {name iterms} $late {
+    set driver [net_driver [$block findNet $name]]
+    if {![is_buffer $driver]} continue
+    set source [[$driver findITerm A] getNet]
+    if {[string match clock_port_* [$driver getName]]} {
+      set driver [net_driver $source]
+      if {![is_buffer $driver]} continue
+      set source [[$driver findITerm A] getNet]
+    }
+    cluster_buffers $source $iterms BUFx8_ASAP7_75t_L clock_port
+  }
+}
+fix_clock_slew 2
+estimate_parasitics -placement
+set spread [lmap {iterm offset} [port_offsets] { set offset }]
+puts [format "port registers: %d registers from %.1f to %.1f ps off the mean" \
+  [llength $spread] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+puts "clock buffers added for slew and port registers: $buffers_added"
 global_connect
 
 # REPAIR

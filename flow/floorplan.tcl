@@ -225,8 +225,11 @@ face_pins [concat rx_valid rx_ready [bus rx_meta 63] [bus rx_data 511]] upper_we
 face_pins [concat desc_valid desc_ready [bus desc_data 255]] upper_east 0.0 0.6
 face_pins [concat cpl_valid cpl_ready [bus cpl_data 127]] notch_south 0.3 0.9
 # fwd_ keeps to the south face west of the counter banks, so that its output
-# registers can stand at the pins
-face_pins [concat fwd_valid fwd_ready [bus fwd_meta 63] [bus fwd_data 511]] south 0.02 0.49
+# registers can stand at the pins. fwd_ready selects the hold of all 576 of
+# them and arrives late, so the handshake pins sit in the middle of the row.
+set fwd_row [concat [bus fwd_meta 63] [bus fwd_data 511]]
+set fwd_row [linsert $fwd_row [expr {[llength $fwd_row] / 2}] fwd_valid fwd_ready]
+face_pins $fwd_row south 0.02 0.49
 face_pins [concat aclk axi_awvalid axi_awready [bus axi_awaddr 11] axi_wvalid axi_wready [bus axi_wdata 31] [bus axi_wstrb 3] \
   axi_bvalid axi_bready [bus axi_bresp 1] axi_arvalid axi_arready [bus axi_araddr 11] axi_rvalid axi_rready \
   [bus axi_rdata 31] [bus axi_rresp 1]] north 0.25 0.75

@@ -28,10 +28,11 @@ PDN_IN := flow/pdn.tcl $(COMMON) $(STAMPS)/floorplan.sha
 PLACE_IN := flow/place.tcl flow/scan_stitch.tcl flow/check_mode.tcl $(COMMON) $(SDC) $(STAMPS)/pdn.sha
 CTS_IN := flow/cts.tcl flow/check_mode.tcl $(COMMON) $(SDC) $(STAMPS)/place.sha
 ROUTE_IN := flow/route.tcl $(COMMON) $(SDC) $(STAMPS)/cts.sha
-FINISH_IN := flow/finish.tcl flow/gds.py $(COMMON) $(SDC) $(STAMPS)/route.sha
+ECO_IN := flow/eco.tcl $(COMMON) $(SDC) $(STAMPS)/route.sha
+FINISH_IN := flow/finish.tcl flow/gds.py $(COMMON) $(SDC) $(STAMPS)/eco.sha
 VIEWS_IN := flow/views.tcl $(COMMON) $(SDC) $(STAMPS)/finish.sha
 
-.PHONY: synth floorplan pdn place cts route finish views signoff-early check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn place cts route eco finish views signoff-early check-floorplan flow-clean FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -40,6 +41,7 @@ pdn: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.odb
 
 $(LOGS) $(STAMPS):
@@ -57,6 +59,7 @@ $(eval $(call content_stamp,pdn,$(PDN_IN)))
 $(eval $(call content_stamp,place,$(PLACE_IN)))
 $(eval $(call content_stamp,cts,$(CTS_IN)))
 $(eval $(call content_stamp,route,$(ROUTE_IN)))
+$(eval $(call content_stamp,eco,$(ECO_IN)))
 $(eval $(call content_stamp,finish,$(FINISH_IN)))
 $(eval $(call content_stamp,views,$(VIEWS_IN)))
 
@@ -85,7 +88,12 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha $(BUILD)/3_place.odb | $(LOGS)
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha $(BUILD)/4_cts.odb | $(LOGS)
 	$(call run,$(OPENROAD) flow/route.tcl,route)
 
-$(BUILD)/6_final.odb: $(STAMPS)/finish.sha $(BUILD)/5_route.odb | $(LOGS)
+# Repair on the routed database with extracted parasitics; its detailed
+# route also clears what the routing stage left
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.sha $(BUILD)/5_route.odb | $(LOGS)
+	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish.sha $(BUILD)/5_eco.odb | $(LOGS)
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
 
 # HAND-OFF VIEWS

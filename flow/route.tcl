@@ -70,6 +70,9 @@ set out [open $report_dir/route.rpt a]
 puts $out "detailed route violations $violations"
 close $out
 
+# Violations left here are routed again by the repair stage, whose own check
+# fails on any that remain.
+
 # CHECKS
 set_case_analysis 0 [get_ports scan_en]
 check_constrained
@@ -78,7 +81,6 @@ check_supplies
 check_antennas
 set antenna_nets [ant::antenna_violation_count]
 if {$antenna_nets} { check_fail "$antenna_nets nets break the antenna rules" }
-if {$violations} { check_fail "detailed routing left $violations violations" }
 if {![design_is_routed]} { check_fail "some nets are not routed" }
 finish_checks route 5_route
 write_stage 5_route
