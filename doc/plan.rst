@@ -209,6 +209,13 @@ for its clock gates).
    * - ``slot_p1``
      - top, all
      - registered; high in even cycles. Units may keep their own copy, reset the same way
+   * - ``port_rst_n``, ``axi_port_rst_n``
+     - top, policy, reorder and csr
+     - registered copies of the retimed reset, loaded from the same synchronizer stage as
+       ``rst_n`` so that they equal it in every cycle, and in test mode taken from the reset port
+       as ``rst_n`` is. Each copy masks one group of outputs and nothing else: ``rx_ready``,
+       ``cpl_ready``, and the AXI4-Lite ``axi_awready``, ``axi_wready``, ``axi_arready``,
+       ``axi_bvalid`` and ``axi_rvalid``
    * - ``p1_hold``
      - sa, policy
      - registered at odd edges; high for the whole frame (even cycle and odd cycle) that pass 1
@@ -232,11 +239,12 @@ for its clock gates).
      - the four sequence SRAMs' read words before the merge, valid in the same cycles as
        ``p1_seq_rdata`` and ``p2_seq_rdata``, and the word of the buffer entry that supplies the
        read, zero when no entry hits. The entry is selected by flops loaded at the sampling
-       edge and its word is muxed from the entry flops after it, which hold it through that
-       cycle. The SA unit runs its pre-check and the byte carries of the increment on every word
-       in parallel and selects the results late, so the merge is not in front of them. The
-       reorder unit picks the word first and runs one check, because the completion's sequence
-       number also comes from an SRAM and one check keeps its fan-out small
+       edge, one copy for each 16-bit slice of the word, and its word is muxed from the entry
+       flops after it, which hold it through that cycle. The SA unit runs its pre-check and the
+       byte carries of the increment on every word in parallel and selects the results late, so
+       the merge is not in front of them. The reorder unit picks the word first and runs one
+       check, because the completion's sequence number also comes from an SRAM and one check
+       keeps its fan-out small
    * - ``p1_seq_pick[4:0]``, ``p2_seq_pick[4:0]``
      - banks, sa (``p1_``) and reorder (``p2_``)
      - registered one-hot, one copy per pass, loaded at every edge: bit ``b`` (0 to 3) is set when

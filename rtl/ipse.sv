@@ -56,21 +56,27 @@ module ipse #(
 );
 
   // RESETS
-  logic core_rst_n;
-  logic axi_rst_n;
+  logic       core_rst_n;
+  logic       axi_rst_n;
+  logic [1:0] core_port_rst_n;   // rx_ready, cpl_ready
+  logic       axi_port_rst_n;
 
-  reset_sync u_rst_core (
-    .clk       (clk),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_rst_n)
+  reset_sync #(
+    .PORT_COPIES (2)
+  ) u_rst_core (
+    .clk        (clk),
+    .rst_in_n   (rst_core_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (core_rst_n),
+    .port_rst_n (core_port_rst_n)
   );
 
   reset_sync u_rst_axi (
-    .clk       (aclk),
-    .rst_in_n  (rst_axi_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (axi_rst_n)
+    .clk        (aclk),
+    .rst_in_n   (rst_axi_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (axi_rst_n),
+    .port_rst_n (axi_port_rst_n)
   );
 
   // PHASE
@@ -207,6 +213,7 @@ module ipse #(
     .rst_n            (core_rst_n),
     .test_enable      (scan_en),
     .slot_p1          (slot_p1),
+    .port_rst_n       (core_port_rst_n[0]),
     .rx_valid         (rx_valid),
     .rx_ready         (rx_ready),
     .rx_data          (rx_data),
@@ -349,6 +356,7 @@ module ipse #(
     .test_enable      (scan_en),
     .slot_p1          (slot_p1),
     .sweep_done       (sweep_done),
+    .port_rst_n       (core_port_rst_n[1]),
     .cpl_valid        (cpl_valid),
     .cpl_ready        (cpl_ready),
     .cpl_data         (cpl_data),
@@ -436,6 +444,7 @@ module ipse #(
   ) u_csr (
     .aclk             (aclk),
     .axi_rst_n        (axi_rst_n),
+    .axi_port_rst_n   (axi_port_rst_n),
     .clk              (clk),
     .core_rst_n       (core_rst_n),
     .test_enable      (scan_en),

@@ -148,15 +148,18 @@ module ipse_banks (
 
   // MERGE SELECTS
   // One flop per SRAM and per buffer entry, loaded at the sampling edge. The
-  // selects have one copy per half word to keep their nets short; keep stops
-  // synthesis from merging them. A bank read is taken from its SRAM exactly
-  // when none of its entries matches the row, whichever entry then hits, so
-  // the SRAM selects and picks need only the match flags.
+  // SRAM selects have one copy per half word. The entry selects have one copy
+  // per 16-bit slice, so that each drives its slice directly and the buffer
+  // word is ready early for the consumers' checks. keep stops synthesis from
+  // merging the copies. A bank read is taken from its SRAM exactly when none
+  // of its entries matches the row, whichever entry then hits, so the SRAM
+  // selects and picks need only the match flags.
+  localparam int SLICES = 8;
+
   logic [SEQ_ENTRIES-1:0] seq_bank_hit [BANKS];
   logic [BANKS-1:0]       seq_bank_match;
   logic [BANKS-1:0][SEQ_ENTRIES-1:0] seq_entry_next;
-  logic [BANKS-1:0][SEQ_ENTRIES-1:0] seq_entry_sel_low;
-  logic [BANKS-1:0][SEQ_ENTRIES-1:0] seq_entry_sel_high;
+  logic [BANKS-1:0][SEQ_ENTRIES-1:0] seq_entry_sel [SLICES];
   logic [BANKS-1:0]       seq_sram_next;
   logic [BANKS-1:0]       seq_sram_sel_low;
   logic [BANKS-1:0]       seq_sram_sel_high;
@@ -185,22 +188,19 @@ module ipse_banks (
     end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      seq_entry_sel_low <= '0;
-    end else begin
-      seq_entry_sel_low <= seq_entry_next;
-    end
-  end
+  for (genvar c = 0; c < SLICES; c++) begin : g_entry_sel
+    logic [BANKS-1:0][SEQ_ENTRIES-1:0] slice_sel;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      seq_entry_sel_high <= '0;
-    end else begin
-      seq_entry_sel_high <= seq_entry_next;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_sel <= '0;
+      end else begin
+        slice_sel <= seq_entry_next;
+      end
     end
+
+    assign seq_entry_sel[c] = slice_sel;
   end
 
   always_ff @(posedge clk) begin
@@ -470,7 +470,9 @@ module ipse_banks (
 
     always_comb begin
       for (int e = 0; e < SEQ_ENTRIES; e++) begin
-        entry_pick[e] = seq_entry_data[e] & {{64{seq_entry_sel_high[b][e]}}, {64{seq_entry_sel_low[b][e]}}};
+        for (int c = 0; c < SLICES; c++) begin
+          entry_pick[e][16*c +: 16] = seq_entry_data[e][16*c +: 16] & {16{seq_entry_sel[c][b][e]}};
+        end
       end
     end
 

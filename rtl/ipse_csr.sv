@@ -4,6 +4,7 @@ module ipse_csr #(
 ) (
   input  logic         aclk,
   input  logic         axi_rst_n,
+  input  logic         axi_port_rst_n,   // retimed reset copy for the AXI4-Lite handshakes
   input  logic         clk,
   input  logic         core_rst_n,
   input  logic         test_enable,
@@ -115,11 +116,11 @@ module ipse_csr #(
   logic        respond_now;
 
   // No transfer can complete while the AXI side is in reset
-  assign axi_awready = aw_ready_q & axi_rst_n;
-  assign axi_wready  = w_ready_q & axi_rst_n;
-  assign axi_arready = ar_ready_q & axi_rst_n;
-  assign axi_bvalid  = b_valid_q & axi_rst_n;
-  assign axi_rvalid  = r_valid_q & axi_rst_n;
+  assign axi_awready = aw_ready_q & axi_port_rst_n;
+  assign axi_wready  = w_ready_q & axi_port_rst_n;
+  assign axi_arready = ar_ready_q & axi_port_rst_n;
+  assign axi_bvalid  = b_valid_q & axi_port_rst_n;
+  assign axi_rvalid  = r_valid_q & axi_port_rst_n;
   assign axi_bresp   = resp_error ? RESP_SLVERR : RESP_OKAY;
   assign axi_rresp   = resp_error ? RESP_SLVERR : RESP_OKAY;
 

@@ -208,21 +208,30 @@ module ipse_outer (
   end
 
   // FORWARDING ARBITER
-  // A waiting pass-2 beat goes ahead of the exception buffer
+  // A waiting pass-2 beat goes ahead of the exception buffer. fwd_ready
+  // arrives late from the port, so every next state is formed for both of
+  // its values from flops and fwd_ready selects last.
   logic         fwd_open;
-  logic         fwd_load;
   logic         take_fifo;
   logic         take_exc;
   logic         fwd_valid_next;
   logic         fwd_clk;
+  logic [1:0]   fifo_count_open;
+  logic [1:0]   fifo_count_shut;
+  logic [1:0]   exc_count_open;
+  logic [1:0]   exc_count_shut;
 
   assign fwd_open = !fwd_valid | fwd_ready;
-  assign fwd_load = fwd_open & (fifo_any | exc_any);
-  assign take_fifo = fwd_load & fifo_any;
-  assign take_exc = fwd_load & !fifo_any;
-  assign fwd_valid_next = fwd_load | (fwd_valid & !fwd_ready);
-  assign fifo_count_next = fifo_count + {1'b0, q2_valid} - {1'b0, take_fifo};
-  assign exc_count_next = exc_count + {1'b0, exc_push} - {1'b0, take_exc};
+  assign take_fifo = fwd_open & fifo_any;
+  assign take_exc = fwd_open & !fifo_any & exc_any;
+  assign fwd_valid_next = fwd_ready ? (fifo_any | exc_any) : (fwd_valid | fifo_any | exc_any);
+
+  assign fifo_count_open = fifo_count + {1'b0, q2_valid} - {1'b0, fifo_any};
+  assign fifo_count_shut = fwd_valid ? fifo_count + {1'b0, q2_valid} : fifo_count_open;
+  assign fifo_count_next = fwd_ready ? fifo_count_open : fifo_count_shut;
+  assign exc_count_open = exc_count + {1'b0, exc_push} - {1'b0, !fifo_any & exc_any};
+  assign exc_count_shut = fwd_valid ? exc_count + {1'b0, exc_push} : exc_count_open;
+  assign exc_count_next = fwd_ready ? exc_count_open : exc_count_shut;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,16 +258,16 @@ module ipse_outer (
   // BEAT PICKS
   // The source of the next fwd_ beat is decided one cycle ahead from the
   // next FIFO and exception state, so the fwd_ register loads through one
-  // AND-OR. Both outcomes of the arbiter are built and fwd_open picks one at
-  // the last gate, because fwd_ready arrives late from the port.
+  // AND-OR. Both outcomes of the arbiter are built and fwd_ready picks one at
+  // the last gate.
   logic [1:0] normal_next;
   logic [1:0] dir_next;
   logic [1:0] fifo_pick_open;
   logic [1:0] fifo_pick_shut;
   logic [1:0] exc_pick_open;
   logic [1:0] exc_pick_shut;
-  logic [1:0] fifo_pick_next;
-  logic [1:0] exc_pick_next;
+  logic [1:0] fifo_pick_idle;
+  logic [1:0] exc_pick_idle;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -283,8 +292,9 @@ module ipse_outer (
       exc_pick_shut[k] = ~fifo_pick_shut[0] & ~fifo_pick_shut[1] & (exc_rd == 1'(k));
     end
 
-    fifo_pick_next = fwd_open ? fifo_pick_open : fifo_pick_shut;
-    exc_pick_next = fwd_open ? exc_pick_open : exc_pick_shut;
+    // Without a beat in the register the arbiter is open whatever fwd_ready is
+    fifo_pick_idle = fwd_valid ? fifo_pick_shut : fifo_pick_open;
+    exc_pick_idle = fwd_valid ? exc_pick_shut : exc_pick_open;
   end
 
   // One copy for each 64-bit group of fwd_data that the beat uses and one
@@ -299,7 +309,8 @@ module ipse_outer (
     if (!rst_n) begin
       outbound_pick <= '0;
     end else begin
-      outbound_pick <= {5{fifo_pick_next & normal_next & ~dir_next}};
+      outbound_pick <= fwd_ready ? {5{fifo_pick_open & normal_next & ~dir_next}}
+                                 : {5{fifo_pick_idle & normal_next & ~dir_next}};
     end
   end
 
@@ -308,7 +319,8 @@ module ipse_outer (
     if (!rst_n) begin
       inbound_pick <= '0;
     end else begin
-      inbound_pick <= {2{fifo_pick_next & normal_next & dir_next}};
+      inbound_pick <= fwd_ready ? {2{fifo_pick_open & normal_next & dir_next}}
+                                : {2{fifo_pick_idle & normal_next & dir_next}};
     end
   end
 
@@ -317,7 +329,7 @@ module ipse_outer (
     if (!rst_n) begin
       exc_pick <= {9{2'b01}};
     end else begin
-      exc_pick <= {9{exc_pick_next}};
+      exc_pick <= fwd_ready ? {9{exc_pick_open}} : {9{exc_pick_idle}};
     end
   end
 
@@ -326,7 +338,7 @@ module ipse_outer (
     if (!rst_n) begin
       meta_pick <= '0;
     end else begin
-      meta_pick <= fifo_pick_next;
+      meta_pick <= fwd_ready ? fifo_pick_open : fifo_pick_idle;
     end
   end
 
@@ -363,7 +375,16 @@ module ipse_outer (
 
   // The gate opens whenever a beat waits, from the counts alone, and the
   // register holds through its data input while fwd_ready is low. fwd_ready
-  // arrives too late for a gate enable.
+  // arrives too late for a gate enable. The held word is formed from flops
+  // with AND-OR rather than a mux on the register's own output, because
+  // synthesis would turn such a mux back into an enable of fwd_ready OR
+  // NOT fwd_valid in front of all 576 selects.
+  logic [511:0] fwd_data_idle;
+  logic [63:0]  fwd_meta_idle;
+
+  assign fwd_data_idle = (fwd_data & {512{fwd_valid}}) | (fwd_data_next & {512{!fwd_valid}});
+  assign fwd_meta_idle = (fwd_meta & {64{fwd_valid}}) | (fwd_meta_next & {64{!fwd_valid}});
+
   clock_gate u_fwd_gate (
     .clk         (clk),
     .enable      (fifo_any | exc_any),
@@ -372,10 +393,8 @@ module ipse_outer (
   );
 
   always_ff @(posedge fwd_clk) begin
-    if (fwd_open) begin
-      fwd_data <= fwd_data_next;
-      fwd_meta <= fwd_meta_next;
-    end
+    fwd_data <= fwd_ready ? fwd_data_next : fwd_data_idle;
+    fwd_meta <= fwd_ready ? fwd_meta_next : fwd_meta_idle;
   end
 
   // EVENTS

@@ -8,6 +8,7 @@ module ipse_policy #(
   input  logic         slot_p1,
 
   // PARSER
+  input  logic         port_rst_n,   // retimed reset copy for rx_ready
   input  logic         rx_valid,
   output logic         rx_ready,
   input  logic [511:0] rx_data,
@@ -85,7 +86,7 @@ module ipse_policy #(
   logic [1:0] slot_count;
 
   // The hold flop loads at the same odd edge as rx_ready_q and masks the port for a held frame.
-  assign rx_ready = rx_ready_q & ~p1_hold & rst_n;
+  assign rx_ready = rx_ready_q & ~p1_hold & port_rst_n;
   assign accept   = rx_valid & rx_ready;
   assign insert   = pseudo_frame & ~p1_hold;
 

@@ -7,6 +7,7 @@ module ipse_reorder (
   input  logic            sweep_done,
 
   // COMPLETIONS
+  input  logic            port_rst_n,          // retimed reset copy for cpl_ready
   input  logic            cpl_valid,
   output logic            cpl_ready,
   input  logic [127:0]    cpl_data,
@@ -247,7 +248,7 @@ module ipse_reorder (
   logic [15:0]       intake_length;
   logic [23:0]       intake_handle;
 
-  assign cpl_ready = cpl_ready_q & rst_n;
+  assign cpl_ready = cpl_ready_q & port_rst_n;
   assign cpl_take = cpl_valid & cpl_ready;
 
   always_ff @(posedge clk) begin
@@ -1008,12 +1009,15 @@ module ipse_reorder (
   // Split at bit 6: the 58-bit upper parts need only equality and successor
   // tests and the 6-bit lower parts give the bit offset, so no 64-bit
   // subtract sits in front of the bitmap lookup. The registered pick selects
-  // the word first, from the four banks' read words and the early word, and
-  // a single check runs on it. Both the word and the completion's number come
-  // from SRAMs at about the same time, and a single check keeps the fan-out
-  // of the number small, which saves more than the pick costs. The early
-  // word is the forward register's on a hit, else the write buffers'. The pick has bit 4 set whenever no bank was read, which
-  // covers a forward hit.
+  // the word first, from the four banks' read words, the forward register
+  // and the write buffers, and a single check runs on it. Both the word and
+  // the completion's number come from SRAMs at about the same time, and a
+  // single check keeps the fan-out of the number small, which saves more
+  // than the pick costs. Pick bit 4 takes the forward register's word on a
+  // forward hit and the write buffers' word otherwise, and it is set
+  // whenever no bank was read, which covers a forward hit. The buffer word
+  // is zero unless bit 4 is set, so it needs only the forward-hit mask, and
+  // its late select path skips the pick gate.
   localparam int WORDS = 5;
 
   // Returns {ahead, ahead_near, replay without direction, offset, shift}
@@ -1069,27 +1073,30 @@ module ipse_reorder (
     return {ahead, ahead_near, !ahead & (!behind_near | seen), offset, shift};
   endfunction
 
-  logic [127:0]      early_word;
   logic [127:0]      source_word [WORDS];
   logic [127:0]      picked_word;
+  logic              forward_pick;
+  logic              buffer_pick;
   logic [14:0]       picked_check;
   logic              ahead;
   logic              ahead_near;
   logic [5:0]        offset;
   logic [5:0]        shift;
 
-  assign early_word = q1_seq_hit ? fwd_seq : seq_buffer_rdata;
+  assign forward_pick = seq_pick[WORDS-1] & q1_seq_hit;
+  assign buffer_pick = !q1_seq_hit;
 
   always_comb begin
     for (int w = 0; w < WORDS - 1; w++) begin
       source_word[w] = seq_bank_rdata[w];
     end
-    source_word[WORDS-1] = early_word;
+    source_word[WORDS-1] = fwd_seq;
 
-    picked_word = '0;
-    for (int w = 0; w < WORDS; w++) begin
+    picked_word = seq_buffer_rdata & {128{buffer_pick}};
+    for (int w = 0; w < WORDS - 1; w++) begin
       picked_word = picked_word | (source_word[w] & {128{seq_pick[w]}});
     end
+    picked_word = picked_word | (source_word[WORDS-1] & {128{forward_pick}});
   end
 
   assign picked_check = window_check(picked_word, cpl_seq);

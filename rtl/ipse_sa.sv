@@ -590,7 +590,9 @@ module ipse_sa (
   // needs only the P4 register, not the frame's go.
   logic p4_read;
   logic protect_base;
+  (* keep *)
   logic request_early;
+  (* keep *)
   logic request_esp;
 
   assign p4_read   = even_go & p3_valid;
@@ -599,7 +601,9 @@ module ipse_sa (
   assign ctx_wr    = context_write_now;
 
   // The request steers the sequence bank addresses. p3_esp comes from the far
-  // side of the block, so the request is split on it and it enters last.
+  // side of the block, so the request is split on it and it enters last. The
+  // two halves carry keep, because logic synthesis otherwise folds p3_esp
+  // into the first gates of the request.
   assign protect_base  = p3_hit & (p3_action == 2'd0) & p3_header_ok;
   assign request_early = (p4_read & (p3_pseudo ? context_table | (sequence_table & ~tbl_write) : protect_base & ~p3_dir))
                        | context_write_now;
