@@ -175,12 +175,13 @@ global_connect
 log_step fill
 
 # DETAILED ROUTE
-# The detailed router routes every net that has guides again, on top of the
-# wires already there, which gave 1.7 million violations on R12. Nets that
-# keep their wires lose their guides, so that only the rerouted nets are
-# routed.
+# Routing over the wires that stay gave 1.7 million violations in the first
+# pass, on R12 with every guide kept and on R18 with the guides of the kept
+# nets cleared, and on R18 ran out of memory at 24 GB. Every signal wire is
+# therefore taken off, and the whole block is routed again from the guides,
+# which hold the kept nets' routes of the routing stage.
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} { $net clearGuides }
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]

@@ -198,4 +198,13 @@ beside this file.
      - not run
      -
      - ``r18_rtl_rounds_4_5.rst``
-
+   * - R21
+     - c5df1c2
+     - clock tree (R18's placement)
+     - -16.3 (tree)
+     - -0.7 (tree)
+     - 7.8 (tree)
+     - not run
+     - not run
+     -
+     - ``r21_clock_tree_passes.rst``
