@@ -88,11 +88,12 @@ is given.
        skipped on a forward hit
    * - P5
      - odd
-     - sequence forward (outbound) or inferred sequence number and pre-check (inbound); forward
-       register loads
+     - sequence forward (outbound) or inferred sequence number and pre-check of every source
+       word (inbound); forward register loads
    * - P6
      - even
-     - descriptor build, tag and record, sequence write into the buffer, exception decision
+     - pre-check result of the picked word, descriptor build, tag and record, sequence write into
+       the buffer, exception decision
    * - P7
      - odd
      - descriptor into the two-entry descriptor FIFO, whose head drives ``desc_``; or the
@@ -144,7 +145,8 @@ Pass 2
      - completion into the intake register; ``cpl_ready`` is a flop
    * - pop
      - even
-     - tag and epoch check, head match, round-robin head select; the pop register loads
+     - tag and epoch check, head match, round-robin head select, forward-register hit; the pop
+       register loads
    * - Q1
      - odd
      - context, sequence and counter banks sample in the pass-2 slot; the completion buffer is read

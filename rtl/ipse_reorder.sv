@@ -94,8 +94,8 @@ module ipse_reorder (
   localparam logic [3:0] REASON_SA_CHANGED = 4'd8;
 
   // FUNCTIONS
-  // Lowest set bit through a prefix OR in log steps, not a priority chain
-  function automatic logic [QUEUES-1:0] lowest_queue(input logic [QUEUES-1:0] bits);
+  // Bit q set when a bit below q is set, through a prefix OR in log steps
+  function automatic logic [QUEUES-1:0] any_below(input logic [QUEUES-1:0] bits);
     logic [QUEUES-1:0] below;
     below = {bits[QUEUES-2:0], 1'b0};
     below = below | {below[QUEUES-2:0], 1'b0};
@@ -103,18 +103,16 @@ module ipse_reorder (
     below = below | {below[QUEUES-5:0], 4'b0};
     below = below | {below[QUEUES-9:0], 8'b0};
     below = below | {below[QUEUES-17:0], 16'b0};
-    return bits & ~below;
+    return below;
   endfunction
 
-  // First set bit at or above the pointer, else the first set bit
-  function automatic logic [QUEUES-1:0] round_robin(input logic [QUEUES-1:0] bits,
-                                                     input logic [QUEUES-1:0] from_ptr);
+  // Bit q set when a set bit comes before queue q in the round-robin order
+  // that starts at the pointer
+  function automatic logic [QUEUES-1:0] earlier(input logic [QUEUES-1:0] bits,
+                                                input logic [QUEUES-1:0] from_ptr);
     logic [QUEUES-1:0] upper;
     upper = bits & from_ptr;
-    if (|upper) begin
-      return lowest_queue(upper);
-    end
-    return lowest_queue(bits);
+    return any_below(upper) | (~from_ptr & ({QUEUES{|upper}} | any_below(bits)));
   endfunction
 
   function automatic logic [4:0] queue_index(input logic [QUEUES-1:0] onehot);
@@ -212,6 +210,7 @@ module ipse_reorder (
   logic              pop_inbound;              // packet direction, or table 3
   logic [6:0]        pop_tag;
   logic [9:0]        pop_sa;
+  logic              pop_repeat;               // same SA as the pop before
 
   logic              q1_valid;
   logic              q1_pseudo;
@@ -444,31 +443,37 @@ module ipse_reorder (
   // access, so every even edge retires an entry, and pass 2 adds at most one
   // per frame.
   logic              fifo_room;
-  logic [QUEUES-1:0] queue_room;
   logic              adv_room;
 
   assign fifo_room = !(p2_fifo_count[1] & (p2_fifo_count[0] | q1_beat));
 
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      queue_room[q] = seq_room[q % 4] | !q_head_dir[q];
-    end
-  end
-
   assign adv_room = seq_room[adv_queue[1:0]] | !adv_dir;
 
   // HEAD SELECT
-  // The queue of a head in flight has its ready bit clear, so the search
+  // seq_room comes from the far banks and gates inbound heads only, so it
+  // enters after the search. Outbound heads and each bank's inbound heads
+  // are searched apart, and a ready queue wins when no queue before it is
+  // ready. The queue of a head in flight has its ready bit clear, so the search
   // passes it over; adv_first tells whether it would have come first.
+  localparam logic [QUEUES-1:0] BANK_QUEUES = 32'h1111_1111;
+
   logic              rr_step;
   logic [1:0]        last_bank;
-  logic [QUEUES-1:0] ready_ok;
   logic [QUEUES-1:0] from_ptr;                 // registered, queues at or after the round-robin pointer
   logic [QUEUES-1:0] other_bank;
+  logic [3:0]        last_bank_hot;
+  logic [QUEUES-1:0] ready_out;
+  logic [QUEUES-1:0] ready_in;
+  logic [QUEUES-1:0] room_queue;
+  logic [QUEUES-1:0] ready_ok;
   logic [QUEUES-1:0] prefer;
+  logic [QUEUES-1:0] out_before;
+  logic [QUEUES-1:0] out_before_pref;
+  logic [QUEUES-1:0] in_before [4];
+  logic [QUEUES-1:0] clear_rest;
+  logic [QUEUES-1:0] clear_pref;
   logic [QUEUES-1:0] first_pref;
   logic [QUEUES-1:0] first_rest;
-  logic [QUEUES-1:0] first_with;
   logic [QUEUES-1:0] win_rest;
   logic              prefer_any;
   logic              rest_any;
@@ -480,18 +485,38 @@ module ipse_reorder (
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      ready_ok[q] = q_ready[q] & queue_room[q];
+      ready_out[q] = q_ready[q] & !q_head_dir[q];
+      ready_in[q] = q_ready[q] & q_head_dir[q];
+      room_queue[q] = seq_room[q % 4];
       other_bank[q] = 2'(q) != last_bank;
+    end
+    for (int b = 0; b < 4; b++) begin
+      last_bank_hot[b] = last_bank == 2'(b);
+      in_before[b] = earlier(ready_in & (BANK_QUEUES << b), from_ptr);
     end
   end
 
+  assign out_before = earlier(ready_out, from_ptr);
+  assign out_before_pref = earlier(ready_out & other_bank, from_ptr);
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      clear_rest[q] = !out_before[q];
+      clear_pref[q] = !out_before_pref[q];
+      for (int b = 0; b < 4; b++) begin
+        clear_rest[q] = clear_rest[q] & (!seq_room[b] | !in_before[b][q]);
+        clear_pref[q] = clear_pref[q] & (!seq_room[b] | last_bank_hot[b] | !in_before[b][q]);
+      end
+    end
+  end
+
+  assign ready_ok = ready_out | (ready_in & room_queue);
   assign prefer = ready_ok & other_bank;
   assign prefer_any = |prefer;
   assign rest_any = |ready_ok;
-  assign first_pref = round_robin(prefer, from_ptr);
-  assign first_rest = round_robin(ready_ok, from_ptr);
-  assign first_with = round_robin(ready_ok | in_flight, from_ptr);
-  assign adv_first = |(first_with & in_flight);
+  assign first_pref = prefer & clear_pref;
+  assign first_rest = ready_ok & clear_rest;
+  assign adv_first = |(in_flight & clear_rest);
   assign win_rest = prefer_any ? first_pref : first_rest;
   assign rest_queue = queue_index(win_rest);
   assign rest_dir = |(win_rest & q_head_dir);
@@ -505,6 +530,31 @@ module ipse_reorder (
     end
   end
 
+  // REPEATED SA
+  // In Q1 the forward register holds the SA of the pop before, so the
+  // forward hit is found at the pop, against each source, and the Q1 bank
+  // requests start from a flop. The head of the last popped queue is
+  // compared while the search runs.
+  logic [QUEUES-1:0] last_queue_hot;
+  logic [4:0]        last_head_sa;
+  logic              repeat_table;
+  logic              repeat_adv;
+  logic              repeat_rest;
+  logic              repeat_intake;
+
+  always_comb begin
+    last_head_sa = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      last_queue_hot[q] = pop_sa[4:0] == 5'(q);
+      last_head_sa = last_head_sa | ({5{last_queue_hot[q]}} & q_head_sa[q]);
+    end
+  end
+
+  assign repeat_table = tbl_index == pop_sa;
+  assign repeat_adv = {adv_sa, adv_queue} == pop_sa;
+  assign repeat_rest = |(win_rest & last_queue_hot) & (last_head_sa == pop_sa[9:5]);
+  assign repeat_intake = {intake_sa_high, intake_queue} == pop_sa;
+
   // Late join of the head in flight
   logic              adv_ok;
   logic              adv_lead;
@@ -516,7 +566,7 @@ module ipse_reorder (
   assign adv_lead = adv_pending & adv_room & adv_first & adv_done;
   assign take_adv = adv_pending & adv_room & adv_first & !prefer_any & adv_done;
   assign ready_any = rest_any | adv_ok;
-  assign intake_room = (|(head_match & ~in_flight & queue_room)) | (adv_head_match & adv_room);
+  assign intake_room = (|(head_match & ~in_flight & (room_queue | ~q_head_dir))) | (adv_head_match & adv_room);
 
   // POP
   // At even edges only. A table access replaces one pop; a completion in
@@ -609,15 +659,19 @@ module ipse_reorder (
     if (pop_table) begin
       pop_sa <= tbl_index;
       pop_inbound <= tbl_table == 3'd3;
+      pop_repeat <= repeat_table;
     end else if (take_adv) begin
       pop_sa <= {adv_sa, adv_queue};
       pop_inbound <= adv_dir;
+      pop_repeat <= repeat_adv;
     end else if (rest_any) begin
       pop_sa <= {rest_sa_high, rest_queue};
       pop_inbound <= rest_dir;
+      pop_repeat <= repeat_rest;
     end else begin
       pop_sa <= {intake_sa_high, intake_queue};
       pop_inbound <= intake_dir;
+      pop_repeat <= repeat_intake;
     end
   end
 
@@ -936,7 +990,6 @@ module ipse_reorder (
   // Q1
   // Bank reads in the pass-2 slot; the forward register stands in for the
   // sequence or counter word when it already holds this SA's.
-  logic              sa_hit;
   logic              seq_hit;
   logic              cnt_hit;
   logic              need_seq;
@@ -945,9 +998,8 @@ module ipse_reorder (
   logic              seq_may_write;
   logic              q1_clk;
 
-  assign sa_hit = pop_sa == fwd_sa;
-  assign seq_hit = sa_hit & fwd_seq_ok;
-  assign cnt_hit = sa_hit & fwd_cnt_ok;
+  assign seq_hit = pop_repeat & fwd_seq_ok;
+  assign cnt_hit = pop_repeat & fwd_cnt_ok;
   assign need_seq = pop_inbound;
   assign need_cnt = !pop_pseudo | !pop_inbound;
   assign write_only = pop_pseudo & tbl_write;
@@ -1017,7 +1069,7 @@ module ipse_reorder (
   // forward hit and the write buffers' word otherwise, and it is set
   // whenever no bank was read, which covers a forward hit. The buffer word
   // is zero unless bit 4 is set, so it needs only the forward-hit mask, and
-  // its late select path skips the pick gate.
+  // it arrives last, so it joins the other words in the final gate.
   localparam int WORDS = 5;
 
   // Returns {ahead, ahead_near, replay without direction, offset, shift}
@@ -1074,6 +1126,8 @@ module ipse_reorder (
   endfunction
 
   logic [127:0]      source_word [WORDS];
+  (* keep *)
+  logic [127:0]      picked_early;             // every source but the buffers, kept apart
   logic [127:0]      picked_word;
   logic              forward_pick;
   logic              buffer_pick;
@@ -1092,12 +1146,13 @@ module ipse_reorder (
     end
     source_word[WORDS-1] = fwd_seq;
 
-    picked_word = seq_buffer_rdata & {128{buffer_pick}};
+    picked_early = source_word[WORDS-1] & {128{forward_pick}};
     for (int w = 0; w < WORDS - 1; w++) begin
-      picked_word = picked_word | (source_word[w] & {128{seq_pick[w]}});
+      picked_early = picked_early | (source_word[w] & {128{seq_pick[w]}});
     end
-    picked_word = picked_word | (source_word[WORDS-1] & {128{forward_pick}});
   end
+
+  assign picked_word = picked_early | (seq_buffer_rdata & {128{buffer_pick}});
 
   assign picked_check = window_check(picked_word, cpl_seq);
 

@@ -211,6 +211,7 @@ module ipse_sa (
   logic        p4_valid;
   logic        p4_pseudo;
   logic [9:0]  p4_sa;
+  logic [9:0]  p4_bank_sa;         // copy for the bank address
   logic        p4_dir;
   logic [3:0]  p4_reason;
   logic        p4_outbound;        // protect hit, outbound
@@ -243,8 +244,20 @@ module ipse_sa (
     .gated_clk   (p4_clk)
   );
 
+  // The banks get their own copy of the SA index, so that the far P6
+  // loads of p4_sa stay off the entry compares. keep stops synthesis from
+  // merging the two.
+  (* keep *)
   always_ff @(posedge p4_clk) begin
-    p4_sa         <= p3_sa;
+    p4_sa <= p3_sa;
+  end
+
+  (* keep *)
+  always_ff @(posedge p4_clk) begin
+    p4_bank_sa <= p3_sa;
+  end
+
+  always_ff @(posedge p4_clk) begin
     p4_dir        <= p3_dir;
     p4_reason     <= early_reason;
     p4_outbound   <= ~p3_pseudo & protect & ~p3_dir;
@@ -373,8 +386,9 @@ module ipse_sa (
 
   // P5 INBOUND SEQUENCE AND PRE-CHECK
   // The window check runs on every source word in parallel, once for each
-  // setting of the ESN bit, and the registered pick and ctx_esn select the
-  // results in the last gates before the P5 register.
+  // setting of the ESN bit. The registered pick and ctx_esn select the
+  // high-half case in the last gates before the P5 register, and the pass
+  // bits in P6.
   logic [31:0] seq_low;
   logic [7:0]  seq_low_hot;
   logic [7:0]  seq_high_hot;
@@ -501,28 +515,27 @@ module ipse_sa (
   endfunction
 
   logic [4:0] source_check [WORDS];
-  logic [4:0] picked_check;
+  logic [2:0] picked_check;
   logic       high_up;
   logic       high_down;
   logic       high_same;
-  logic       window_pass;
 
   always_comb begin
-    picked_check = 5'd0;
+    picked_check = 3'd0;
     for (int w = 0; w < WORDS; w++) begin
       source_check[w] = window_check(source_word[w], p4_reach, seq_low, seq_low_hot, seq_high_hot, seq_low_above);
-      picked_check    = picked_check | (source_check[w] & {5{seq_pick[w]}});
+      picked_check    = picked_check | (source_check[w][2:0] & {3{seq_pick[w]}});
     end
   end
 
-  assign window_pass = ctx_esn ? picked_check[3] : picked_check[4];
   assign high_same   = ctx_esn & picked_check[2];
   assign high_up     = ctx_esn & picked_check[1];
   assign high_down   = ctx_esn & picked_check[0];
 
   // P5 REGISTER
   logic        p5_sa_invalid;
-  logic        p5_replay_fail;
+  logic [1:0]  p5_source_pass [WORDS];   // {without ESN, with ESN} for each source word
+  logic [4:0]  p5_pick;
   logic        p5_esn;
   logic [1:0]  p5_gen;
   logic [31:0] p5_spi;
@@ -541,7 +554,7 @@ module ipse_sa (
 
   always_ff @(posedge p5_clk) begin
     p5_sa_invalid  <= sa_invalid;
-    p5_replay_fail <= p4_inbound & ~window_pass;
+    p5_pick        <= seq_pick;
     p5_esn         <= ctx_esn;
     p5_gen         <= ctx_rdata[12:11];
     p5_spi         <= ctx_rdata[63:32];
@@ -549,6 +562,15 @@ module ipse_sa (
     p5_high_up     <= high_up;
     p5_high_down   <= high_down;
     p5_high_same   <= high_same;
+  end
+
+  // The pre-check results are registered for every source word and picked
+  // in P6, which has time to spare, so the late buffer word meets only the
+  // check itself before the P5 edge.
+  always_ff @(posedge p5_clk) begin
+    for (int w = 0; w < WORDS; w++) begin
+      p5_source_pass[w] <= source_check[w][4:3];
+    end
   end
 
   // P6 INBOUND SEQUENCE
@@ -560,6 +582,21 @@ module ipse_sa (
   assign high_minus = 32'(decrement({32'd0, p5_top_high}));
   assign seq_high   = (p5_top_high & {32{p5_high_same}}) | (high_plus & {32{p5_high_up}})
                     | (high_minus & {32{p5_high_down}});
+
+  // P6 PRE-CHECK
+  logic [1:0] picked_pass;
+  logic       window_pass;
+  logic       replay_fail;
+
+  always_comb begin
+    picked_pass = 2'd0;
+    for (int w = 0; w < WORDS; w++) begin
+      picked_pass = picked_pass | (p5_source_pass[w] & {2{p5_pick[w]}});
+    end
+  end
+
+  assign window_pass = p5_esn ? picked_pass[0] : picked_pass[1];
+  assign replay_fail = p4_inbound & ~window_pass;
 
   // P6 DECISION
   logic       packet;
@@ -574,7 +611,7 @@ module ipse_sa (
       reason = p4_reason;
     end else if (p5_sa_invalid) begin
       reason = REASON_SA_INVALID;
-    end else if (p5_replay_fail) begin
+    end else if (replay_fail) begin
       reason = REASON_REPLAY_PRECHECK;
     end else begin
       reason = REASON_NONE;
@@ -609,7 +646,7 @@ module ipse_sa (
                        | context_write_now;
   assign request_esp   = p4_read & ~p3_pseudo & protect_base & p3_dir;
   assign bank_req      = request_early | (request_esp & p3_esp);
-  assign bank_sa   = (p4_valid & p4_ctx_write) ? p4_sa : p3_sa;
+  assign bank_sa   = (p4_valid & p4_ctx_write) ? p4_bank_sa : p3_sa;
   assign ctx_wdata = {tbl_wdata[127:13], p5_gen + 2'd1, tbl_wdata[10:0]};
 
   assign ctx_wr_mark = context_write_now;
