@@ -190,14 +190,14 @@ beside this file.
      - ``r16_power_grid.rst``
    * - R18
      - c5df1c2
-     - clock tree
-     - -83.7 (placed), -28.1 (tree)
-     - -6.8 (placed), -1.8 (tree)
-     - 7.6 (tree)
-     - not run
-     - not run
-     -
-     - ``r18_rtl_rounds_4_5.rst``
+     - sign-off (function checks aside)
+     - -83.7 (placed), -28.1 (tree), -115.5 (sign-off)
+     - -6.8 (placed), -1.8 (tree), -22.1 (sign-off)
+     - 7.6 (tree), -10.4 (sign-off, FF)
+     - 0
+     - clean
+     - 12,731
+     - ``r18_rtl_rounds_4_5.rst``, ``r18_route_signoff.rst``
    * - R21
      - c5df1c2
      - clock tree (R18's placement)
@@ -208,3 +208,23 @@ beside this file.
      - not run
      -
      - ``r21_clock_tree_passes.rst``
+   * - R23
+     - 49bb6b9
+     - placement
+     - -48.2
+     - -5.3
+     -
+     - not run
+     - not run
+     -
+     - ``r23_rtl_rounds_6_7.rst``
+   * - R24
+     - 3281fb7
+     - placement
+     - -38.3
+     - -1.1
+     -
+     - not run
+     - not run
+     -
+     - ``r23_rtl_rounds_6_7.rst``
