@@ -75,6 +75,19 @@ none of the clock-tree passes of R21. The repair stage's first pass on this data
 -115.5 to -48.1 ps, hold -23.7 to +6.2 ps and slew misses 56 to 0, edited nets estimated) could not
 route over the kept wires: its detailed route reached 1.78 million violations at 30% of the first
 pass and was ended by the machine at 24 GB, while sign-off ran beside it. The stage now takes off
-every wire and routes the whole block again from the guides.
+every wire and routes the whole block again from the guides. Run so on R18 (repair again -115.5 to
+-48.1 ps, hold +6.2 ps, no slew miss), its first detailed-routing pass ended with 40,002
+violations after 32 minutes at a peak of 20.5 GB, the same as the routing stage's own first pass
+(39,368 in 32 minutes). The repair stage therefore costs a full detailed route, about two hours
+here. It was stopped in its second pass to leave the machine to the next runs, so no routed
+database with the repair exists yet.
+
+.. code-block:: text
+
+   after repair, edited nets estimated
+     setup SS  wns -48.1  tns -129.1
+     hold FF   wns 6.2  tns 0.0
+     SS max slew violators 0, max capacitance violators 0
+   Completing 100% with 40002 violations.   (first pass, elapsed 00:32:25, peak 20515 MB)
 
 .. image:: images/r18_route.png

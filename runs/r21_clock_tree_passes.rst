@@ -66,3 +66,10 @@ database outside the flow, with placement parasitics. In R19 and R20 the twelve 
 146 ps, which R21's own buffers removed. R20's worse setup figure comes from the repair, not the
 tree: the tree passes of R19 and R20 leave the same nets. Whether these figures hold after routing
 is not yet known; R21 was not routed.
+
+R22 took the ``axi_clk`` port registers into the same pass, with a window of 50 ps (the limit is
+83.3 ps), because R18's sign-off found the AXI reset synchronizer's hold flop 89.6 ps late. The
+pass did not converge: after four rounds 14 nets were still late, and the port registers ended
+from -0.97 to 2.24 windows off their mean. Hold repair after it inserted 61 buffers and stopped at
+-6.1 ps on the AXI reset synchronizer's scan input (R21: 1,907 buffers, +9.0 ps), and the tree
+read -11.2 ps setup and -4.0 ps hold. The change was not kept.

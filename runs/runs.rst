@@ -208,6 +208,16 @@ beside this file.
      - not run
      -
      - ``r21_clock_tree_passes.rst``
+   * - R22
+     - c5df1c2
+     - clock tree (R18's placement), not kept
+     - -11.2 (tree)
+     - -0.3 (tree)
+     - -4.0 (tree)
+     - not run
+     - not run
+     -
+     - ``r21_clock_tree_passes.rst``
    * - R23
      - 49bb6b9
      - placement

@@ -96,15 +96,18 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
   check after the sequence-bank read and `bank_sel` into `fwd_cnt`, and groups have moved by
   tens of ps between placements of similar RTL. It is not yet routed, and RTL freeze is not
   declared.
-- Clock trees. On R18 port registers reach 81 ps from the mean (41.65 ps allowed) and 52 clock
-  pins exceed 60 ps at TT. The clock-tree stage now moves port registers of both clocks onto
-  buffers of their own and buffers clock pins over 45 ps at SS (R21: every port register within
-  25 ps, no pin over 40 ps at TT, on estimated wires); not yet routed.
+- Clock trees. On R18 port registers reach 81 ps from the mean (41.65 ps allowed), the AXI reset
+  synchronizer's hold flop 89.6 ps on `axi_clk` (83.3 ps allowed), and 52 clock pins exceed
+  60 ps at TT. The clock-tree stage now moves the core clock's port registers onto buffers of
+  their own and buffers clock pins over 45 ps at SS (R21: every `clk` port register within 25 ps,
+  no pin over 40 ps at TT, on estimated wires); not yet routed. Taking the `axi_clk` port
+  registers into the same pass (R22) did not converge and worsened hold, and was not kept.
 - Signal slew after routing: 56 pins over 320 ps at SS (R18). The repair stage on the routed
   database (`make eco`) repaired setup to -48.1 ps, hold to +6.2 ps and slew to no miss on R18 with
   estimated edits, but its detailed route over the kept wires failed (1.78 million violations in
-  the first pass, out of memory); it now routes the whole block again from the guides, which has
-  not yet finished a run.
+  the first pass, out of memory); it now routes the whole block again from the guides, which costs
+  a full detailed route (its first pass on R18 matched the routing stage's) and has not yet
+  finished a run.
 - The grid puts narrow supply straps on M7 as well as M8 and M9 (7% of M7's tracks over the rows).
   A grid on M8 and M9 alone read 12.7% in a probe; the plan and the floorplan check say so.
 - The IR-drop feed points assume that the chip's bump lattice has a VDD bump at (9, 9) um from the
