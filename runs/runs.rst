@@ -238,3 +238,13 @@ beside this file.
      - not run
      -
      - ``r23_rtl_rounds_6_7.rst``
+   * - R25
+     - 3281fb7
+     - clock tree
+     - -38.3 (placed), -28.1 (tree)
+     - -1.1 (placed), -0.2 (tree)
+     - 1.5 (tree)
+     - not run
+     - not run
+     -
+     - ``r25_rtl7_clock_tree.rst``

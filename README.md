@@ -21,7 +21,7 @@ power pass. Setup (-115.5 ps at SS), hold (-10.4 ps at FF, one scan input), the 
 skew and clock-pin slew, and signal slew are open. Since then RTL rounds 6 and 7 (3281fb7) have
 shortened the worst placed paths (placed WNS -38.3 ps against -83.7, within the placement target),
 and the clock-tree stage places the port registers near the mean arrival and buffers slow clock
-pins (R21, on R18's placement). Neither is routed yet. `signoff/pending` lists each open item with its figure, and `runs/runs.rst` has a record
+pins. R25 took that RTL through the clock tree (-28.1 ps, hold +1.5 ps); it is not routed yet. `signoff/pending` lists each open item with its figure, and `runs/runs.rst` has a record
 of each run.
 
 ## Targets
@@ -39,8 +39,8 @@ of each run.
 | cells | about 50,000 (ceiling 100,000) | 63,959 at synthesis (R18), 64,950 (RTL round 7) | R18, R24 |
 | SLVT share | 28% of cells | 1.89% | R16 |
 | skew between `clk` and `axi_clk` | within 50 ps | 4.7 ps at SS, 27.4 ps at FF (mean register arrivals) | R16 |
-| port registers against the mean arrival | 5% of the period (41.65 ps, `axi_clk` 83.3 ps) | 81 ps at SS (`p0_meta`), `axi_clk` 89.6 ps; within 25 ps after R21's tree (estimated) | R18, R21 |
-| clock-pin slew at TT | 60 ps | 148.7 ps worst, 52 pins over; none over 40 ps after R21's tree (estimated) | R18, R21 |
+| port registers against the mean arrival | 5% of the period (41.65 ps, `axi_clk` 83.3 ps) | 81 ps at SS (`p0_meta`), `axi_clk` 89.6 ps; after the tree, on estimated wires, within 25 ps (R21) and up to 48 ps on five registers (R25) | R18, R21, R25 |
+| clock-pin slew at TT | 60 ps | 148.7 ps worst, 52 pins over; none over 40 ps after the tree of R21 and of R25 (estimated) | R18, R21, R25 |
 | signal slew at SS | 320 ps | 404 ps worst, 56 pins over | R18 |
 | static IR drop | 3% per rail | VDD 1.77%, VSS 1.08% | R18 |
 | DRC, LVS | clean | clean | R18 |
