@@ -68,7 +68,11 @@ proc extract_wires {spef} {
   foreach corner $corners { read_spef -corner $corner $spef }
 }
 define_process_corner -ext_model_index 0 X
-extract_wires $build_dir/$eco_in.spef
+# The input is extracted in a session of its own (flow/extract.tcl): a
+# detailed route that keeps wires goes wrong on them in a session that has
+# extracted them.
+exec env EXTRACT_STAGE=$eco_in EXTRACT_SPEF=$build_dir/$eco_in.spef openroad -no_splash -exit $root/flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners { read_spef -corner $corner $build_dir/$eco_in.spef }
 log_step extraction
 report_corners "routed database ($eco_in)"
 
@@ -106,8 +110,17 @@ log_step "incremental start"
 # registers alone.
 source $root/flow/clock_edit.tcl
 source $root/flow/relocate.tcl
-if {$eco_final} {
-  # The last round edits no clock and moves no register
+source $root/flow/clock_restore.tcl
+# The clock edits of the first two rounds are off unless ECO_CLOCK_EDITS=1:
+# they made the port registers' spread worse in R26 and R27
+# (flow/clock_restore.tcl).
+set clock_edits [expr {[info exists ::env(ECO_CLOCK_EDITS)] && $::env(ECO_CLOCK_EDITS)}]
+if {$eco_final || !$clock_edits} {
+  # The last round adds no clock buffer and moves no register: it puts the
+  # register clock pins back on their routing-stage drivers (cr_restore,
+  # after the plans below) and swaps clock cells above late port registers
+  # to SLVT (cr_port_swap, after the edited nets are estimated).
+  set final_port_iterms [expr {$eco_final ? [ce_port_iterms] : {}}]
   set relocate(plans) {}
   set relocate(times) {}
   set relocate(ungated) {}
@@ -141,6 +154,12 @@ foreach net [$block getNets] {
 # buffered 296 nets, against -52 ps without the relocation.
 if {!([info exists ::env(ECO_RELOCATE)] && $::env(ECO_RELOCATE))} { set relocate(plans) {} }
 relocate_apply
+set restored {0 0}
+if {$eco_final} {
+  set clock_map [expr {[info exists ::env(ECO_CLOCK_MAP)] ? $::env(ECO_CLOCK_MAP) : "$build_dir/5_route_clocks.txt"}]
+  if {![file exists $clock_map]} { error "clock map $clock_map is missing" }
+  set restored [cr_restore $clock_map]
+}
 set slow_nets [ce_fix_slew $slow_pins]
 lassign [ce_move_port_registers $port_offsets] early_nets late_nets
 set launch_nets [ce_move_late_launch $late_launch]
@@ -155,6 +174,7 @@ puts $out "  $slow_nets clock nets with pins over $clock_edit(slew_limit) ps at 
 puts $out "  $early_nets early and $late_nets late port-register nets: $clock_edit(moved_down) registers moved down, $clock_edit(moved_up) pins moved up ($clock_edit(gates_moved) clock gates), $clock_edit(unmovable) not movable"
 puts $out "  $clock_edit(moved_back) late registers moved back from a buffer of an earlier round"
 puts $out "  $launch_nets clock nets with late launch registers: $clock_edit(launch_moved) registers moved up"
+puts $out "  [lindex $restored 0] register clock pins put back on their routing-stage drivers, [lindex $restored 1] left (driver gone)"
 puts $out "  $clock_edit(added) clock buffers added, $idle_buffers left without loads and removed"
 puts $out "signal loads over $clock_edit(split_slew) ps at SS: $clock_edit(split_pins) pins on $clock_edit(split_nets) nets moved to buffers of their own"
 close $out
@@ -196,6 +216,27 @@ close $out
 report_corners "after the edits, edited nets estimated"
 log_step "edited nets estimated"
 
+# PORT-REGISTER VT SWAPS (last round): clock buffers and gates above port
+# registers later than 36 ps after the mean (the limit is 41.65 ps) go to
+# SLVT, the nearest level first, where no port register below them would
+# come within 5 ps of the early limit after an assumed 6 ps gain.
+if {$eco_final} {
+  set offsets [cr_offsets $final_port_iterms]
+  set spread {}
+  dict for {iterm row} $offsets { lappend spread {*}[cr_extremes $row] }
+  set port_swapped [cr_port_swap $final_port_iterms 36.0 5.0 6.0 6]
+  set offsets [cr_offsets $final_port_iterms]
+  set after {}
+  dict for {iterm row} $offsets { lappend after {*}[cr_extremes $row] }
+  set out [open $report a]
+  puts $out [format "port registers %.1f to %.1f ps off the mean before the swaps, %.1f to %.1f after (SS and FF, edited nets estimated)" \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+  puts $out "  [llength $port_swapped] clock buffers and gates swapped to SLVT: [join $port_swapped { }]"
+  close $out
+  report_corners "after the port-register swaps"
+  log_step "port-register swaps"
+}
+
 # scan_mode is held at 0 by the functional constraints, and the resizer
 # leaves nets that carry a constant alone. On R25 its input buffer drove a
 # 300 um net to the reset bypasses at 981 ps of slew (estimated), which the
@@ -215,10 +256,10 @@ if {!$eco_final} {
 # (R26) and hold 21 ps (estimate +10.0, sign-off -11.6 ps at FF).
 set setup_margin [expr {$eco_out eq "5_eco2" ? 15 : 5}]
 set hold_margin [expr {$eco_out eq "5_eco2" ? 15 : 10}]
-if {!$eco_final} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -max_passes 8
-  log_step "repair setup"
-}
+# The last round repairs setup too since its route keeps the wires: its
+# estimate then differs from the extraction only on the nets it edits.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -max_passes 8
+log_step "repair setup"
 
 set hold_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
@@ -363,7 +404,26 @@ if {!$reroute_changed} {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
   }
 }
+# Nets that the input's own detailed route left with violations are routed
+# again, with the M2 keep-out at the notch (flow/keepout.tcl) in place.
+source $root/flow/keepout.tcl
+set keepout [notch_keepout]
+set marked 0
+set drc_in $report_dir/[string map {5_ {}} $eco_in]_drc.rpt
+if {[file exists $drc_in]} {
+  set handle [open $drc_in]
+  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $handle]]]
+  close $handle
+  foreach entry $names {
+    set net [$block findNet [string range $entry 4 end]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr marked
+    incr cleared
+  }
+}
 set out [open $report a]
+puts $out "M2 keep-out at the notch added: $keepout; nets with violations in the input's route taken off: $marked"
 puts $out "wires taken off for the detailed route: $cleared nets[expr {$reroute_changed ? { (on new, resized or moved cells)} : { (every signal net)}}]"
 close $out
 detailed_route -output_drc $report_dir/[string map {5_ {}} $eco_out]_drc.rpt -droute_end_iter 64 -verbose 1

@@ -27,10 +27,10 @@ FLOORPLAN_IN := flow/floorplan.tcl flow/scan_replace.tcl $(COMMON) $(SDC) $(STAM
 PDN_IN := flow/pdn.tcl $(COMMON) $(STAMPS)/floorplan.sha
 PLACE_IN := flow/place.tcl flow/scan_stitch.tcl flow/check_mode.tcl $(COMMON) $(SDC) $(STAMPS)/pdn.sha
 CTS_IN := flow/cts.tcl flow/clock_edit.tcl flow/check_mode.tcl $(COMMON) $(SDC) $(STAMPS)/place.sha
-ROUTE_IN := flow/route.tcl $(COMMON) $(SDC) $(STAMPS)/cts.sha
-ECO_IN := flow/eco.tcl flow/clock_edit.tcl flow/relocate.tcl flow/spef_drop.py $(COMMON) $(SDC) $(STAMPS)/route.sha
-ECO2_IN := flow/eco.tcl flow/clock_edit.tcl flow/relocate.tcl flow/spef_drop.py $(COMMON) $(SDC) $(STAMPS)/eco.sha
-ECO3_IN := flow/eco.tcl flow/clock_edit.tcl flow/relocate.tcl flow/spef_drop.py $(COMMON) $(SDC) $(STAMPS)/eco2.sha
+ROUTE_IN := flow/route.tcl flow/keepout.tcl flow/clock_edit.tcl flow/clock_restore.tcl $(COMMON) $(SDC) $(STAMPS)/cts.sha
+ECO_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_drop.py $(COMMON) $(SDC) $(STAMPS)/route.sha
+ECO2_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_drop.py $(COMMON) $(SDC) $(STAMPS)/eco.sha
+ECO3_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_drop.py $(COMMON) $(SDC) $(STAMPS)/eco2.sha
 FINISH_IN := flow/finish.tcl flow/gds.py $(COMMON) $(SDC) $(STAMPS)/eco3.sha
 VIEWS_IN := flow/views.tcl $(COMMON) $(SDC) $(STAMPS)/finish.sha
 

@@ -57,6 +57,8 @@ filler_placement $fillers
 global_connect
 
 # DETAILED ROUTE
+source $root/flow/keepout.tcl
+notch_keepout
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
@@ -84,3 +86,9 @@ if {$antenna_nets} { check_fail "$antenna_nets nets break the antenna rules" }
 if {![design_is_routed]} { check_fail "some nets are not routed" }
 finish_checks route 5_route
 write_stage 5_route
+
+# The register clock pins' drivers, which the repair stage's last round
+# puts back where earlier rounds moved them (flow/clock_restore.tcl)
+source $root/flow/clock_edit.tcl
+source $root/flow/clock_restore.tcl
+cr_write_map $build_dir/5_route_clocks.txt
