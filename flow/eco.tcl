@@ -232,7 +232,23 @@ if {$eco_final} {
   puts $out [format "port registers %.1f to %.1f ps off the mean before the swaps, %.1f to %.1f after (SS and FF, edited nets estimated)" \
     [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
   puts $out "  [llength $port_swapped] clock buffers and gates swapped to SLVT: [join $port_swapped { }]"
+  set rows {}
+  dict for {iterm row} $offsets {
+    lassign [cr_extremes $row] early late
+    lappend rows [list [[$iterm getInst] getName] $early $late]
+  }
+  foreach {title index order} {"latest" 2 -decreasing "earliest" 1 -increasing} {
+    puts $out "  $title port registers (SS and FF extremes, ps):"
+    foreach row [lrange [lsort -real -index $index $order $rows] 0 5] {
+      puts $out [format "    %-60s %7.1f %7.1f" {*}$row]
+    }
+  }
   close $out
+  # The swaps leave the estimated parasitics in a state that the resizer
+  # refuses (EST-0104 on R27's database), so the nets are estimated and the
+  # kept nets' extraction read again.
+  estimate_parasitics -placement
+  foreach corner $corners { read_spef -corner $corner $build_dir/${eco_in}_kept.spef }
   report_corners "after the port-register swaps"
   log_step "port-register swaps"
 }
