@@ -274,7 +274,10 @@ set setup_margin [expr {$eco_out eq "5_eco2" ? 15 : 5}]
 set hold_margin [expr {$eco_out eq "5_eco2" ? 15 : 10}]
 # The last round repairs setup too since its route keeps the wires: its
 # estimate then differs from the extraction only on the nets it edits.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -max_passes 8
+# On R27's database the last round's repair stopped at -14.6 ps after its 8
+# passes (125 s); it takes up to 30 since its estimate holds after routing.
+set setup_passes [expr {$eco_final ? 30 : 8}]
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -max_passes $setup_passes
 log_step "repair setup"
 
 set hold_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0]
