@@ -14,9 +14,6 @@ set eco_final [expr {$eco_out eq "5_eco3"}]
 set eco_last $eco_final
 read_stage $eco_in
 set ::clock_tree_built 1
-read_constraints $root/constraints/func.sdc
-set_dont_use $dont_use
-unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set report $report_dir/[string map {5_ {}} $eco_out].rpt
@@ -73,6 +70,14 @@ define_process_corner -ext_model_index 0 X
 # extracted them.
 exec env EXTRACT_STAGE=$eco_in EXTRACT_SPEF=$build_dir/$eco_in.spef openroad -no_splash -exit $root/flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner $corners { read_spef -corner $corner $build_dir/$eco_in.spef }
+# The constraints are read once the extraction is: their port delays count
+# from the register nearest the mean clock arrival (at_mean_arrival), which
+# is chosen when the SDC is read. Read before the extraction, on R28 that
+# register came at 539 ps at SS (sign-off's mean on R27: 484.5 ps), and input
+# paths read that much short (the finish stage's -64.9 ps, from fwd_ready and rx_data).
+read_constraints $root/constraints/func.sdc
+set_dont_use $dont_use
+unset_case_analysis [get_ports scan_en]
 log_step extraction
 report_corners "routed database ($eco_in)"
 
