@@ -386,45 +386,59 @@ The clock-tree stage shapes the tree that the builder makes in five ways.
 - Registers on port paths, whose budgets count from the mean arrival, are moved to buffers of their
   own until each is within 25 ps of the mean. The limit is 5% of the period (41.65 ps) at every
   corner.
-- The repair stage on the routed database repeats both in each of its two rounds on the extracted
-  tree: clock pins over 55 ps at SS get a stronger driver where it is a buffer, and port registers
+- With ``ECO_CLOCK_EDITS=1`` (off since R28) the repair stage's first two rounds repeat both on
+  the extracted tree: clock pins over 55 ps at SS get a stronger driver where it is a buffer, and port registers
   more than 38 ps from the mean (the limit less 3.65 ps) move: early ones to a buffer below their
   net, late ones to a buffer one level up, or their clock gate's input where a gate drives them,
   and late ones on a buffer that the first round added back onto its input net. R26's first round
   moved registers from 30 ps on, within the limit, and the forward-data registers that it put on
   buffers of their own came out up to 87.6 ps late.
-- Registers that launch failing setup paths to a capture clock more than 100 ps earlier than theirs
+- With the same setting, registers that launch failing setup paths to a capture clock more than 100 ps earlier than theirs
   (the CSR's table registers, behind the table clock gate, against the byte clock gates that they
   enable) move one level up where their own inputs have 60 ps of setup slack and their outputs as
   much hold slack.
 
-The repair stage runs twice (``make eco``, then ``make eco2``): each round repairs on the
-extracted wires of the routed database, with the nets that its edits change estimated from
-placement, and then routes the whole block again. The second round holds 15 ps of setup and hold
-margin, since the whole-block route moved setup 36 ps below the first round's estimate on R26.
-Only the second round fails on violations that its detailed route leaves. A relocation of output
-registers far from their ports (``flow/relocate.tcl``, with ``ECO_RELOCATE=1``) stays off: in its
-tries on R26's database (71 registers, 530 cells moved) setup read -52.0 ps after the moves and
--232 ps after the repair, worst at the moved registers' D pins, whose arrival of 1.43 ns fits a
-path from the ``fwd_ready`` port up through the unmoved upper levels of its buffer tree, about
-250 um north, and back down to the moved hold muxes (the worst path's points were not printed).
-The moved registers would need a ``fwd_ready`` tree of their own from the port; better still, the
-placement should put the forward-data registers by their ports in the first place.
+The repair stage runs in three rounds (``make eco``, ``eco2``, ``eco3``), each on the extracted
+wires of the routed database, with the nets that its edits change estimated from placement. Each
+round extracts its input in a session of its own (``flow/extract.tcl``) and reads the SDC only
+after the extraction. Both matter:
 
-Neither round's clock edits estimate the wire that they make. In R26 the early forward-data
-registers put on buffers of their own came up to 87.6 ps late; in R27, after 19 of them went
-back onto those buffers' input nets, the worst came at 105.4 ps and four clock pins at 78.2 ps of
-slew at TT, and the one table-select register moved up came 8 ps later on a buffer at the end of
-a long wire from the level above. An edit should pick, by estimate, an existing net whose arrival
-at the pin lands near the target, as the relocation's clock groups do.
+- A detailed route that keeps the routed wires goes wrong on them in a session that has
+  extracted them: on R27's database, with 204 nets' wires taken off, it counted 189 violations at
+  30% of its first pass without the extraction and 1,855,506 with it, on untouched nets. Every
+  earlier kept-wire route had extracted first (R12, R18, R26, R27).
+- The port delays count from the register that ``at_mean_arrival`` finds nearest the mean clock
+  arrival when the SDC is read. Read before the extraction, on R28's database that register came
+  at 539.5 ps at SS against sign-off's mean of 484.0 ps, and every input path read 55 ps short.
 
-The third round (``make eco3``) keeps the routed wires: it splits slow signal loads onto buffers
-and adds hold buffers, edits no clock and resizes nothing, and routes only the nets that changed.
-On R26's database its repair cleared every slew miss (84 pins on 14 nets split) and hold (+10.0 ps
-estimated); its detailed route had reached 24 GB at 10% of its first pass, with no violation
-counted, when it was stopped to keep memory for the main run. On R27's database (70 slow loads
-split, hold estimated at +10.1 ps) the same route counted 2,974,811 violations at 70% of its first
-pass, on nets that the round had not touched, and was stopped.
+The first two rounds route the whole block again; the second holds 15 ps of setup and hold
+margin, since such a route moved setup 36 ps below the first round's estimate on R26 and 47 ps
+on R27. Their clock edits (below) are off unless ``ECO_CLOCK_EDITS=1``. The third round keeps the
+wires: it puts every register clock pin back on its routing-stage driver (``flow/clock_restore.tcl``;
+the routing stage writes the map), swaps the clock buffers and gates above late port registers
+to their SLVT twins (same outline and pins), splits slow signal loads, repairs setup (up to 30
+passes) and hold, and routes only the nets that changed, with an M2 blockage along the notch's
+west edge (``flow/keepout.tcl``). Only the third round fails on violations that its detailed
+route leaves. On R28's database (R29) its repair went from -49.5 ps to -1.5 ps estimated in
+120 s.
+
+A relocation of output registers far from their ports (``flow/relocate.tcl``, with
+``ECO_RELOCATE=1``) stays off: in its tries on R26's database (71 registers, 530 cells moved)
+setup read -52.0 ps after the moves and -232 ps after the repair, worst at the moved registers'
+D pins, whose arrival of 1.43 ns fits a path from the ``fwd_ready`` port up through the unmoved
+upper levels of its buffer tree, about 250 um north, and back down to the moved hold muxes (the
+worst path's points were not printed). The moved registers would need a ``fwd_ready`` tree of
+their own from the port; better still, the placement should put the forward-data registers by
+their ports in the first place.
+
+The clock edits of the first two rounds estimated none of the wires that they made. In R26 the
+early forward-data registers put on buffers of their own came up to 87.6 ps late; in R27, after
+19 of them went back onto those buffers' input nets, the worst came at 105.4 ps and four clock
+pins at 78.2 ps of slew at TT. The third round's restore put 96 of R27's 129 moved pins back (33
+had lost their routing-stage driver) and the port swaps brought the late side from 75.5 to
+43.1 ps estimated; sign-off on R28 read 46.0 ps at TT and 51.5 ps at FF (SS within the limit),
+with the earliest port registers (``p0_meta``, -38 ps at SS) under the same upper levels, which
+the swaps therefore leave alone.
 
 Full scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Every clock gate's test enable
 is ``scan_en``. In ``shift`` both clock ports take the 100 MHz tester clock. A chain that crosses
