@@ -429,6 +429,11 @@ proc sig_split_slow_loads {found} {
     if {![llength $iterms]} continue
     set loads [lmap iterm $iterms { list $iterm {*}[[$iterm getInst] getLocation] }]
     foreach cluster [ce_span_clusters $loads $clock_edit(span)] {
+      # A buffer for one far load keeps the long wire and adds a stage: on
+      # R29 one went in front of R28's on rx_data[334]'s net, whose pin still
+      # saw 300 ps, and added 22 ps to a path that sign-off then read at
+      # -59.2 ps. Single loads are left to the wire's own repair.
+      if {[llength $cluster] < 2} continue
       while {[$block findInst "eco_slew_$clock_edit(serial)"] ne "NULL" || [$block findNet "eco_slew_$clock_edit(serial)_y"] ne "NULL"} {
         incr clock_edit(serial)
       }

@@ -72,9 +72,10 @@ exec env EXTRACT_STAGE=$eco_in EXTRACT_SPEF=$build_dir/$eco_in.spef openroad -no
 foreach corner $corners { read_spef -corner $corner $build_dir/$eco_in.spef }
 # The constraints are read once the extraction is: their port delays count
 # from the register nearest the mean clock arrival (at_mean_arrival), which
-# is chosen when the SDC is read. Read before the extraction, on R28 that
-# register came at 539 ps at SS (sign-off's mean on R27: 484.5 ps), and input
-# paths read that much short (the finish stage's -64.9 ps, from fwd_ready and rx_data).
+# is chosen when the SDC is read. Read before the extraction, on R28's final
+# database the register came at 539.5 ps at SS (late arrival) against 520.3
+# ps for sign-off's, and input paths read 19 ps short (fwd_meta[57]: -64.9 ps
+# in the finish stage's report, -45.7 ps at sign-off).
 read_constraints $root/constraints/func.sdc
 set_dont_use $dont_use
 unset_case_analysis [get_ports scan_en]

@@ -74,8 +74,10 @@ write_spef $build_dir/6_final.spef
 foreach corner $corners { read_spef -corner $corner $build_dir/6_final.spef }
 # The constraints are read after the extraction, since their port delays
 # count from the register nearest the mean arrival when they are read (see
-# the repair stage); read before it, on R28 this report read -64.9 ps on
-# input paths against a reference register at 539 ps at SS.
+# the repair stage); read before it, on R28 this report read input paths
+# 19 ps short (-64.9 ps, sign-off -49.5 ps). With both corners loaded the
+# register is the one nearest the mean at both; on R29 this report read
+# -59.4 ps and sign-off -59.2 ps.
 read_constraints $root/constraints/func.sdc
 write_sdc $build_dir/6_final.sdc
 set_case_analysis 0 [get_ports scan_en]
