@@ -408,8 +408,10 @@ after the extraction. Both matter:
   30% of its first pass without the extraction and 1,855,506 with it, on untouched nets. Every
   earlier kept-wire route had extracted first (R12, R18, R26, R27).
 - The port delays count from the register that ``at_mean_arrival`` finds nearest the mean clock
-  arrival when the SDC is read. Read before the extraction, on R28's database that register came
-  at 539.5 ps at SS against sign-off's mean of 484.0 ps, and every input path read 55 ps short.
+  arrival when the SDC is read. Read before the extraction, on R28's final database that register
+  came at 539.5 ps at SS (late arrival) against 520.3 ps for sign-off's, and input paths read
+  19 ps short; read after it, the finish stage's report on R29 (-59.4 ps) is within 0.2 ps of
+  sign-off's.
 
 The first two rounds route the whole block again; the second holds 15 ps of setup and hold
 margin, since such a route moved setup 36 ps below the first round's estimate on R26 and 47 ps
@@ -420,7 +422,12 @@ to their SLVT twins (same outline and pins), splits slow signal loads, repairs s
 passes) and hold, and routes only the nets that changed, with an M2 blockage along the notch's
 west edge (``flow/keepout.tcl``). Only the third round fails on violations that its detailed
 route leaves. On R28's database (R29) its repair went from -49.5 ps to -1.5 ps estimated in
-120 s.
+120 s, and sign-off read -59.2 ps: the nets that a round edits are estimated from placement with
+the platform's wire RC, and came out slower when routed. Its slow-load split had put a buffer at
+the far end of one long wire for a single load, in R28 and again in R29, which kept the wire and
+added a stage to the worst path; it now skips single loads. Next: fit the estimate's wire RC to
+the extraction of the kept nets before the repair, and let the first two rounds keep the wires
+too.
 
 A relocation of output registers far from their ports (``flow/relocate.tcl``, with
 ``ECO_RELOCATE=1``) stays off: in its tries on R26's database (71 registers, 530 cells moved)

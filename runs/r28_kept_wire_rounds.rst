@@ -85,13 +85,14 @@ obstruction at (96.617, 199.728) um, 43 nm from the edge, beside the pin. ``desc
 routed again under the M2 blockage, is clean. The check failed on that one violation and wrote
 ``5_eco3_failed.odb``; the finish stage ran on it by hand.
 
-The finish stage's report read -64.9 ps setup, and sign-off -49.5 ps: both the round and the
+The finish stage's report read -64.9 ps setup, and sign-off -49.5 ps. Both the round and the
 finish stage read the SDC before the extraction, and the port delays count from the register
-that ``at_mean_arrival`` finds nearest the mean clock arrival when the SDC is read. On R28's final
-database that register (``u_sa.tail_word[109]``) arrived at 539.5 ps at SS, against sign-off's mean of
-484.0 ps, so every input path read 55 ps short, and the repair worked on port paths
-against the wrong reference. Both stages now read the SDC after the extraction; R29's round,
-which does, read -49.5 ps on R28's database, as sign-off did.
+that ``at_mean_arrival`` finds nearest the mean clock arrival when the SDC is read. In the finish
+stage that register (``u_sa.tail_word[109]``) came at 539.5 ps at SS (late arrival), against
+520.3 ps for the one that sign-off picks (``u_outer.exc_held_data[271]``), so input paths read
+19 ps short there (``fwd_meta[57]``: -64.9 ps against sign-off's -45.7 ps); the round's repair
+worked on port paths against a reference of its own, chosen likewise. Both stages now read the
+SDC after the extraction: R29's round read -49.5 ps on R28's database, as sign-off did.
 
 Sign-off on R28, ``--only timing -j 6``, ``--only logic,layout -j 4`` and ``--only gatesim -j 2``
 from a checkout of 95fc905 (the DRC deck was not run on R28):
@@ -109,3 +110,124 @@ from a checkout of 95fc905 (the DRC deck was not run on R28):
               0.418, mean 0.372; FF 0.051468 ns; 52 of 3202 port registers over; SS passes
          fail slew/func/TT: 69.466 ps (at most 60), u_outer.fwd_data[134]/CLK; 4 pins
    PASS  parasitics, corners, sdc, constrained, exceptions
+
+Neither the DRC deck nor the project's own checks were run on R28.
+
+R29
+---
+
+At 318fc29, with the SDC read after the extraction (a first start at b949e0d, which read it
+before, was stopped after its repair once the reference was found). The round's report, in
+order:
+
+.. code-block:: text
+
+   routed database (5_eco2)
+     setup SS  wns -49.5  tns -7252.2
+     hold FF   wns 8.5  tns 0.0
+     SS max slew violators 0
+   0 register clock pins put back on their routing-stage drivers, 33 left (driver gone)
+   signal loads over 290.0 ps at SS: 6 pins on 2 nets moved to buffers of their own
+   port registers -38.1 to 51.5 ps off the mean before the swaps, -38.1 to 51.5 after
+   0 clock buffers and gates swapped to SLVT
+   repair setup               120 s
+   after repair, edited nets estimated
+     setup SS  wns -1.5  tns -1.5
+     hold FF   wns 10.1  tns 0.0
+   detailed route            2559 s
+   instances added 21, resized 152, removed 0
+   nets rerouted 546
+   detailed route violations 1
+
+The round read R28's database as sign-off did (-49.5 ps). The port swaps found nothing to swap:
+the late forward-data registers' next LVT cells up the tree also drive the earliest port
+registers (``p0_meta``, -38.1 ps at SS). The detailed route ended its first pass with 1,863
+violations and its last with one, again ``desc_data[241]`` against the notch's obstruction on
+M4, now at (96.617, 200.448) um, 0.72 um north of R28's; the net had been routed afresh.
+
+The finish stage's report read -59.4 ps setup and +10.1 ps hold, and sign-off -59.2 ps: the
+round's estimate of -1.5 ps did not hold. The worst path is ``rx_data[334]`` into the four
+policy store entries: a BUFx16f drives one long wire (99 ps of wire delay, 300 ps of slew at its
+end), and the slow-load split had put a BUFx6f at the wire's far end in R28 and another in front
+of it in R29, each for a single load, which keeps the wire and adds a stage (R29's added 22 ps).
+The split now skips single loads. The round estimated every net that it edited from placement
+with the platform's wire RC, and on the worst path the routed wires came out slower; the next
+paths (``fwd_ready`` into ``fwd_meta``) got worse too, -50.2 ps against R28's -45.7 ps, and which
+of their nets the round edited was not traced.
+
+Sign-off on R29, ``--only timing -j 6``, ``--only logic,layout -j 4``, ``--only decks -j 3`` and
+``--only gatesim -j 2`` side by side, from a checkout of 21c889f:
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/SS: -0.059241 ns, rx_data[334] to u_policy.g_store[1].entry[334]/D;
+              388 of 32097 endpoints miss, by 6.197 ns in all
+              (hold: SS +10.2, TT +15.9, FF +10.1 ps; setup TT +35.5, FF +75.9 ps)
+   OPEN  clocks       12 of 16 items passed
+         fail port_skew/func/TT/clk: 0.045794 ns (at most 0.04165), u_outer.fwd_data[200] at
+              0.4177, mean 0.3719; FF 0.051297 ns; 52 of 3202 port registers over; SS passes
+         fail slew/func/TT: 69.472 ps (at most 60), u_outer.fwd_data[134]/CLK; 4 pins
+              (shift mode the same)
+   OPEN  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/M4: 1: desc_data[241] and the notch's obstruction
+   PASS  electrical, parasitics, corners, sdc, constrained, exceptions
+   PASS  size, placement, structure, grid, macros, crossings, equiv, power, ir, rtl
+         (IR drop VDD 1.82%, VSS 1.085%; power 139.0 mW on the workload; cell area 12,974 um2,
+         84,093 placed cells)
+   PASS  lvs
+   PASS  drc          3 of 3 items passed (3,243 s at -j 3)
+   PASS  gatesim      24 of 24 items passed
+
+The project's own checks on R29's final database: scan shift through all 16 chains PASS,
+four-state check PASS, SLVT share 2.62% (2,204 of 84,093 cells), floorplan and pin checks PASS,
+clock trees PASS, with mean register arrivals of ``clk`` and ``axi_clk`` 0.3 ps apart at SS and
+27.1 ps at FF.
+
+.. list-table:: Sign-off, R27 against R28 and R29
+   :header-rows: 1
+
+   * - figure
+     - R27
+     - R28
+     - R29
+   * - setup at SS
+     - -66.0 ps, 463 endpoints, TNS -9.22 ns
+     - -49.5 ps, 464 endpoints, TNS -7.31 ns
+     - -59.2 ps, 388 endpoints, TNS -6.20 ns
+   * - output setup at SS
+     - -51.2 ps, 50 endpoints
+     - passes
+     - passes
+   * - hold at FF
+     - -5.5 ps, 8 endpoints
+     - +8.5 ps
+     - +10.1 ps
+   * - signal slew over 320 ps at SS
+     - 9, worst 331.3 ps
+     - none
+     - none
+   * - port registers from the mean
+     - 105.4 ps at SS, 71 over
+     - 46.0 ps at TT, 51.5 ps at FF, 52 over; SS within
+     - 45.8 ps at TT, 51.3 ps at FF, 52 over; SS within
+   * - clock-pin slew at TT
+     - 78.2 ps, 4 pins
+     - 69.5 ps, 4 pins
+     - 69.5 ps, 4 pins
+   * - routing
+     - 1 (M2, desc_data[243])
+     - 1 (M4, desc_data[241])
+     - 1 (M4, desc_data[241])
+
+What R28 and R29 show
+---------------------
+
+A detailed route that keeps the wires works once the extraction runs in its own session: two
+rounds of 43 and 52 minutes against 1 h 51 min for a whole-block route, with one violation each.
+Its estimate then differs from the routed result only on the nets that the round edits, but on
+those it is optimistic (R29: -1.5 ps estimated, -59.2 ps signed), so the repair needs a wire RC
+fitted to the extracted nets, or a check of each edit on a route of the edited nets before it is
+kept. The clock restore undid the earlier rounds' clock edits (port registers 105.4 ps at SS to
+within the limit at SS), but not the 33 pins whose driver was gone, and the port swaps stop where
+the late and the earliest port registers share the tree.

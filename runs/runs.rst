@@ -280,3 +280,24 @@ beside this file.
      - 1 (M2 spacing at the notch's west edge, as in R26); deck: clean
      - 12,967
      - ``r27_second_round.rst``
+   * - R28
+     - 3281fb7
+     - last round of the repair stage on R27, keeping the wires (clock restore, port-register
+       swaps, setup and hold repair), finish by hand, sign-off (timing; logic, layout; gatesim)
+     - -14.6 (repair, estimated, SDC read before the extraction), -49.5 (sign-off, SS)
+     - -0.08 (repair, estimated), -7.3 (sign-off)
+     - +8.5 (sign-off, FF)
+     - none
+     - 1 (M4 end-of-line spacing, ``desc_data[241]``, at the notch's west edge)
+     - 12,971
+     - ``r28_kept_wire_rounds.rst``
+   * - R29
+     - 3281fb7
+     - the same round on R28, finish by hand, sign-off (timing; logic, layout; decks; gatesim)
+     - -1.5 (repair, estimated), -59.2 (sign-off, SS)
+     - -0.002 (repair, estimated), -6.2 (sign-off)
+     - +10.1 (sign-off, FF)
+     - none
+     - 1 (M4 end-of-line spacing, ``desc_data[241]``, 0.72 um north of R28's)
+     - 12,974
+     - ``r28_kept_wire_rounds.rst``

@@ -7,31 +7,33 @@ the AES-GCM cluster. Pass 2 takes the cluster's completions in any order, restor
 updates the replay window, builds the tunnel IPv4 and ESP headers and sends the beat on to
 forwarding. The block is one flat ASAP7 level, `ipse`, at 1.2 GHz, with 17 SRAM macros.
 
-![Routed layout](runs/images/r27_route.png)
+![Routed layout](runs/images/r29_route.png)
 
-The picture is the routed database of run R27, drawn from its GDS: signal metal M1 to M7 over the
+The picture is the routed database of run R29, drawn from its GDS: signal metal M1 to M7 over the
 L-shaped core, with the cipher cluster's notch to the northeast. The three policy ways stand in one
 row at the north face, the context and sequence banks surround the inner corner, and the counter
 banks and the completion buffer sit along the south and east faces.
 
 **This revision is not signed off.** The flow runs from RTL to GDS. The RTL is frozen as of
 3281fb7 (tag `rtl-freeze`; the plan's floorplan section gives the outline of record). R25 took
-that RTL through routing; R26 is R25's routed database after the first round of the repair stage
-(`make eco`), and R27 is R26 after the second round (`make eco2`), each with a whole-block
-detailed route that left one spacing violation at the same pin, so the finish stage ran by hand.
-Sign-off on R27 (timing, logic, layout, decks and gatesim groups) passed size, structure,
-placement, grid, crossings, equivalence with the synthesised netlist, macros, parasitics, corners,
-power, IR drop, LVS, the DRC deck and the bench on the final netlist (gatesim, 24 of 24). Setup (-66.0 ps at SS,
-TNS -9.22 ns), output setup on `fwd_data` (-51.2 ps), hold (-5.5 ps at FF) and signal slew (9 pins,
-worst 331.3 ps) are open. `signoff/pending` lists each open item with its figure, and
-`runs/runs.rst` has a record of each run.
+that RTL through routing; R26 and R27 are the repair stage's first two rounds on it (each routing
+the whole block again), R28 its last round on R27 and R29 that round again on R28, both keeping
+the routed wires. Each detailed route since R26 has left one spacing violation at a pin on the
+notch's west edge, so the finish stage ran by hand. Sign-off on R29 (timing, logic, layout,
+decks and gatesim groups) passed hold at every corner, signal slew, capacitance and fanout, size,
+structure, placement, grid, crossings, equivalence with the synthesised netlist, macros,
+parasitics, corners, sdc, constraints and exceptions, RTL, power, IR drop, LVS, the DRC deck and
+the bench on the final netlist (gatesim, 24 of 24).
+Setup at SS (-59.2 ps on R29, -49.5 ps on R28), the core clock's port registers at TT and FF, four
+clock pins' slew at TT and the one routing violation are open. `signoff/pending` lists each open
+item with its figure, and `runs/runs.rst` has a record of each run.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at sign-off, setup | slack 0 at SS, TT and FF | -66.0 ps at SS, 463 endpoints, TNS -9.22 ns (CSR table-write enables into the byte clock gates); `fwd_data` outputs -51.2 ps, 50 endpoints (R26: -60.7 ps, TNS -6.73 ns; R25 before the repair stage: -81.9 ps, TNS -21.7 ns) | R27 |
-| core clock at sign-off, hold | slack 0 at every corner | -5.5 ps at FF, 8 endpoints (`exc_held_data` into `fwd_data`; R26: -11.6 ps, 20) | R27 |
+| core clock at sign-off, setup | slack 0 at SS, TT and FF | -59.2 ps at SS, 388 endpoints, TNS -6.20 ns (`rx_data[334]` into the policy store entries, behind two slow-load buffers on one long wire); TT and FF pass; `fwd_data` outputs pass (R28: -49.5 ps, 464 endpoints, TNS -7.31 ns, the CSR's table-write enables into the byte clock gates and `fwd_ready` into `fwd_meta`; R27: -66.0 ps) | R29 |
+| core clock at sign-off, hold | slack 0 at every corner | +10.1 ps at FF, +10.2 ps at SS, +15.9 ps at TT, in both modes (R27: -5.5 ps at FF) | R29 |
 | core clock at placement | within about 5% (-42 ps) | WNS -38.3 ps, TNS -1.08 ns (ideal clocks, one placement) | R24 (3281fb7) |
 | pass-1 throughput | 496 per 1,000 cycles | 499.4 | bench `workload`, RTL of 3281fb7 |
 | pass-2 throughput | 496 per 1,000 cycles | 499.4 | bench `workload`, RTL of 3281fb7 |
@@ -39,16 +41,16 @@ worst 331.3 ps) are open. `signoff/pending` lists each open item with its figure
 | pass-2 latency | 7 cycles | 7 | bench `latency`, RTL of 3281fb7 |
 | utilization at floorplan | 52% | 51.99% over the L (W 193.32 um) | R25 |
 | cells | about 50,000 (ceiling 100,000) | 64,933 at synthesis (sign-off count) | R25 |
-| SLVT share | 28% of cells | 2.34% (1,966 of 84,043 cells) | R27 |
-| skew between `clk` and `axi_clk` | within 50 ps | 0.3 ps at SS, 27.2 ps at FF (mean register arrivals, sign-off parasitics) | R27 |
-| port registers against the mean arrival | 5% of the period (41.65 ps, `axi_clk` 83.3 ps) | `clk` 105.4 ps at SS (89.2 TT, 78.4 FF), 71 of 3,202 over, `fwd_data` late (R25 before the repair stage: 44.2 ps, 64 over); `axi_clk` within | R27 |
-| clock-pin slew at TT | 60 ps | 78.2 ps on 4 pins (`fwd_data`; R25 before the repair stage: no pin over) | R27 |
-| signal slew at SS | 320 ps | 331.3 ps worst (`scan_en` at the policy store's clock-gate test enables), 9 pins over (R26: 324.9 ps, 19; R25: 909 ps, 103) | R27 |
-| static IR drop | 3% per rail | VDD 1.82%, VSS 1.08% | R27 |
-| DRC, LVS | clean | clean (R25: two markers in one grid V7 sliver, removed since by the finish stage) | R27 |
-| scan | 16 chains, every chain shifts | 16 chains of 941 or 942 flops (one lockup latch) shift through the final netlist | R27 |
-| power on the workload | reported | 139.0 mW (115.8 mW of it the SRAM macros) | R27 |
-| final netlist on the bench | every bench run passes | 24 of 24 items, on the synthesised and the final netlist | R27 (sign-off gatesim) |
+| SLVT share | 28% of cells | 2.62% (2,204 of 84,093 cells) | R29 |
+| skew between `clk` and `axi_clk` | within 50 ps | 0.3 ps at SS, 27.1 ps at FF (mean register arrivals, sign-off parasitics) | R29 |
+| port registers against the mean arrival | 5% of the period (41.65 ps, `axi_clk` 83.3 ps) | `clk` 45.8 ps at TT and 51.3 ps at FF, 52 of 3,202 over, `fwd_data` late; SS within (R27: 105.4 ps at SS; R25 before the repair stage: 44.2 ps); `axi_clk` within | R29 |
+| clock-pin slew at TT | 60 ps | 69.5 ps on 4 pins (`fwd_data`, on a clock gate that drives them directly; R27: 78.2 ps) | R29 |
+| signal slew at SS | 320 ps | every pin within its limit at every corner (R27: 331.3 ps, 9 pins over) | R28, R29 |
+| static IR drop | 3% per rail | VDD 1.82%, VSS 1.085% | R29 |
+| DRC, LVS | clean | clean (the DRC deck in 3,243 s at -j 3) | R29 |
+| scan | 16 chains, every chain shifts | 16 chains of 941 or 942 flops (one lockup latch) shift through the final netlist | R29 |
+| power on the workload | reported | 139.0 mW (115.8 mW of it the SRAM macros); cell area 12,974 um2, 84,093 placed cells | R29 |
+| final netlist on the bench | every bench run passes | 24 of 24 items, on the synthesised and the final netlist | R29 (sign-off gatesim) |
 | coverage | 90% lines and branches | 99.53% lines, 99.01% branches | sign-off function checks, RTL of 3281fb7 |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off function checks, RTL of 3281fb7 |
 
@@ -68,7 +70,7 @@ committed files.
 | `make bench` | every testbench run of `design.json` in Verilator |
 | `make xcheck` | the four-state check of the control outputs after reset (Icarus) |
 | `make model` | the two protocol models (Rumur), outside CI |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `eco2`, `eco3`, `finish` | one flow stage each, with a checkpoint in `build/ipse/`; a stage reruns when the content of its inputs changes; `eco`, `eco2` and `eco3` are the rounds of the repair stage on the routed database (the first two route the whole block again, the third keeps the wires) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `eco2`, `eco3`, `finish` | one flow stage each, with a checkpoint in `build/ipse/`; a stage reruns when the content of its inputs changes; `eco`, `eco2` and `eco3` are the rounds of the repair stage on the routed database (the first two route the whole block again, the third keeps the wires; each extracts its input in a session of its own) |
 | `make signoff` | the whole flow, `signoff run signoff/ipse.toml`, then the own checks (`make own-checks`: four-state check, scan shift, SLVT share, floorplan and pin targets on the final database, clock skew between the domains) |
 | `make views` | the hand-off views from the final database: Liberty and SPEF per corner, abstract LEF, SDC; `make finish` writes the GDS, DEF and netlist |
 
@@ -93,49 +95,46 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 
 `signoff/pending` lists every sign-off item that is not met, with its figure. The main ones:
 
-- Timing. On R27 setup fails by 66.0 ps at SS (463 endpoints, TNS -9.22 ns), worst in the
-  CSR's table-write enables into the table's byte clock gates: the table-select registers sit
-  behind the table clock gate about 135 ps after the mean, and the byte gates' clock-gating checks
-  take the skew from the paths. The repair stage's late-launch edit moved one of them onto a
-  buffer fed one level up, which came 8 ps later, not earlier, for the long wire to it. The
-  `fwd_data` outputs miss by 51.2 ps (50 endpoints): 96 of the 512 forward-data registers lie
-  250 to 290 um north of their ports. Hold misses by 5.5 ps at FF on 8 endpoints. Each round of
-  the repair stage estimates well (-19.0 ps in R27's second round) and then routes the whole
-  block again, which read 36 ps (R26) and 47 ps (R27) worse, so the rounds do not converge. A
-  relocation of the far forward-data registers to their ports (`flow/relocate.tcl`) is written
-  and off: in its try the moved registers' `fwd_ready` inputs still came through the unmoved
-  upper levels of that port's buffer tree (-232 ps). The placement, not the repair, should put
-  those registers by their ports.
-- Routing: both whole-block detailed routes of the repair stage (1 h 53 min and 1 h 51 min) left
-  one M2 spacing violation between `desc_data[243]` and the notch's obstruction, 2 um south of
-  the pin at the notch's west edge; the check failed and the finish stage ran by hand. Routing
-  over the kept wires (the third round, `make eco3`, slew splits and hold buffers only) would
-  cost less, but on R27's database its detailed route counted 2,974,811 violations at 70% of its
-  first pass and was stopped, its markers on nets that it had not touched; earlier runs saw the
-  same after setup repairs (R12, R18, R26), so resizing is not the cause. The incremental global
-  route gives guides only to the nets that it reroutes; a global route called after it took 15 s
-  and changed nothing (`ECO_FULL_GRT=1`), so guides for every net, or the router's own ECO mode,
-  are the next things to try. Until a kept-wire route works the repair stage cannot
-  converge, and `make` stops at the third round.
-- Clock trees. The core clock's port registers reach 105.4 ps from the mean at SS on R27 (71 of
-  3,202 over the 41.65 ps limit), and four forward-data clock pins 78.2 ps of slew at TT (limit
-  60): the repair stage's clock edits add buffers or move pins without estimating the wires that
-  they make. R26's first round put early forward-data registers on buffers of their own, which
-  came up to 87.6 ps late; after R27's second round moved 19 of them back onto those buffers'
-  input nets, the worst came later still and four pins slower (which registers moved where was not
-  traced). Before the repair stage (R25) the worst was 44.2 ps with
-  no clock pin over its slew limit. The `axi_clk` port registers pass. The clock-tree stage now
-  removes the buffers that its passes leave without loads, untested in a flow run; R27's round
-  removed 39 such buffers, and the project's clock-tree check passes on it.
-- Signal slew: 9 pins over 320 ps at SS on R27 (worst 331.3 ps), on `scan_en` segments at clock
-  gates' test enables, whose routed wires give slews that repair_design, judging its buffering on
-  Steiner estimates, leaves. The repair stage now gives such loads (over 290 ps, extracted) a
-  buffer per cluster; on R26's database that moved 84 pins on 14 nets; no routed run has it yet.
+- Timing. On R29 setup fails by 59.2 ps at SS (388 endpoints, TNS -6.20 ns); TT, FF, hold at
+  every corner and the `fwd_data` outputs pass. The worst path runs from `rx_data[334]` over one
+  long wire into the four policy store entries: the last round's slow-load split put a buffer at
+  the far end of that wire, twice (R28 and R29), which keeps the wire and adds a stage; the split
+  now skips single loads. Next come `fwd_ready` into the `fwd_meta` registers (-50.2 ps; the
+  forward-data registers lie up to 290 um from their ports) and the CSR's table-write enables
+  into the byte clock gates (-48.0 ps in the finish stage's report; the table registers sit
+  behind the table clock gate, and the byte gates' checks take that skew). R28 read -49.5 ps
+  there (464 endpoints, TNS -7.31 ns). The
+  last round keeps the routed wires now, so its estimate is exact on the nets that it does not
+  touch, but it estimates the nets that it edits from placement, and those came out slower when
+  routed: R29's round estimated -1.5 ps and sign-off read -59.2 ps. The placement estimate's
+  wire RC should be fitted to the extraction of the kept nets before the repair, and the
+  forward-data registers placed by their ports.
+- Routing: every detailed route since R26 has left one spacing violation between a `desc_data`
+  net and the notch's obstruction at the pins on the notch's west edge: M2 for `desc_data[243]`
+  in R26 and R27, and, once an M2 blockage ran along that edge (R28), an M4 line end of
+  `desc_data[241]` 43 nm from the edge in R28 and R29 (0.72 um apart). A blockage on M3 as well,
+  so that the pins there take their wires on M4 from the west, is the next thing to try. Each
+  time the check failed and the finish stage ran by hand.
+- Kept-wire detailed route: until R28 a route that kept the wires counted millions of
+  violations on untouched nets. The cause was the extraction in the same session (a probe on
+  R27's database: 189 violations at 30% of the first pass without it, 1,855,506 with it); the
+  repair stage now extracts in a session of its own, and R28's and R29's routes kept 85,000 nets'
+  wires and ended with one violation each (52 and 43 minutes). `make` still routes the whole
+  block in the first two rounds; with the kept-wire route working, they could keep the wires too.
+- Clock trees. On R29 the core clock's port registers reach 45.8 ps from the mean at TT and 51.3 ps at FF (52 of 3,202 over the 41.65 ps limit; SS is within it), the late ones forward-data registers, and four forward-data clock pins 69.5 ps of slew at TT (limit 60). The last round put the register clock pins back on their
+  routing-stage drivers (96 of the 129 pins that the earlier rounds' clock edits had moved; 33
+  had lost their driver) and swapped the clock cells above late port registers to SLVT; the
+  earliest port registers (`p0_meta`, -38 ps at SS) hang under the same upper levels, so those
+  stay. The slow clock pins hang on a forward-data clock gate (`ICGx1`) that drives them
+  directly, 16 um away; a larger gate there needs a kept-wire round. The clock edits of the first
+  two rounds are off (`ECO_CLOCK_EDITS=1` brings them back). The `axi_clk` port registers pass.
+- Port delays: the SDC's port delays count from the register that `at_mean_arrival` picks when
+  the SDC is read; the repair and finish stages read it before the extraction until R28, which
+  put input paths 19 ps short in the finish stage's report (-64.9 ps against sign-off's -45.7 ps
+  on `fwd_meta[57]`). Both read it after the extraction now; on R29 the finish stage's report
+  (-59.4 ps) is within 0.2 ps of sign-off.
 - The DRC deck flagged one grid V7 array on a 32 nm overlap where an M7 strap begins inside an M8
   strap (V7.AUX.1) on R25; the finish stage now removes such slivers, and R26's GDS passes the deck.
-- The finish stage's own slack report read the extraction without a corner and with `scan_en`
-  free until R27 (+14.1 ps setup on R26 against sign-off's -60.7 ps); it reads both corners in
-  functional mode now.
 - The grid puts narrow supply straps on M7 as well as M8 and M9 (7% of M7's tracks over the rows).
   A grid on M8 and M9 alone read 12.7% in a probe; the plan and the floorplan check say so.
 - The IR-drop feed points assume that the chip's bump lattice has a VDD bump at (9, 9) um from the
