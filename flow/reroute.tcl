@@ -5,7 +5,11 @@
 # REROUTE_DRC lose their wires, and the detailed route routes them again over
 # every other net's kept wires, from the guides in the database. Nothing else
 # changes, so timing changes only on those nets. It fails on any violation
-# left.
+# left. On R29's database (R30) the M3 keep-out, new there, lay over kept M3
+# wires of other nets along the notch's edge: the first pass counted 53
+# violations, 40 of them M3 shorts, and 38 were left in the third pass when
+# the run was stopped. On a database routed before the keep-out, the nets
+# with wires in it must lose their wires too (not done here).
 source [file dirname [info script]]/load.tcl
 set stage_in [expr {[info exists ::env(REROUTE_IN)] ? $::env(REROUTE_IN) : "5_eco3"}]
 set stage_out [expr {[info exists ::env(REROUTE_OUT)] ? $::env(REROUTE_OUT) : "5_eco3_rerouted"}]

@@ -301,3 +301,14 @@ beside this file.
      - 1 (M4 end-of-line spacing, ``desc_data[241]``, 0.72 um north of R28's)
      - 12,974
      - ``r28_kept_wire_rounds.rst``
+   * - R30
+     - 3281fb7
+     - reroute of ``desc_data[241]`` on R29 with the M3 keep-out (``flow/reroute.tcl``), stopped
+     - as R29
+     - as R29
+     - as R29
+     - none
+     - 53 after the first pass (40 M3 shorts with kept wires under the new blockage), 38 when
+       stopped
+     - as R29
+     - ``r28_kept_wire_rounds.rst``

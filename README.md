@@ -112,9 +112,12 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 - Routing: every detailed route since R26 has left one spacing violation between a `desc_data`
   net and the notch's obstruction at the pins on the notch's west edge: M2 for `desc_data[243]`
   in R26 and R27, and, once an M2 blockage ran along that edge (R28), an M4 line end of
-  `desc_data[241]` 43 nm from the edge in R28 and R29 (0.72 um apart). A blockage on M3 as well,
-  so that the pins there take their wires on M4 from the west, is the next thing to try. Each
-  time the check failed and the finish stage ran by hand.
+  `desc_data[241]` 43 nm from the edge in R28 and R29 (0.72 um apart). The keep-out now covers
+  M3 as well, so that the pins there take their wires on M4 from the west; put over R29's kept
+  wires by a reroute of that net (R30, `flow/reroute.tcl`), it lay over other nets' M3 wires (40
+  shorts in the first pass, 38 violations left when the run was stopped), so it needs a route
+  that starts with it, as the routing stage's now does. Each time the check failed and the
+  finish stage ran by hand.
 - Kept-wire detailed route: until R28 a route that kept the wires counted millions of
   violations on untouched nets. The cause was the extraction in the same session (a probe on
   R27's database: 189 violations at 30% of the first pass without it, 1,855,506 with it); the
