@@ -228,7 +228,7 @@ M2, ``desc_data[241]``'s wires taken off, and a detailed route over every other 
 wires. The new M3 blockage lay over kept M3 wires of other nets along the notch's edge, which
 the round had routed before it: the first pass counted 53 violations (40 M3 shorts, 10 M3
 spacings, one M4 spacing, one M4 end-of-line keep-out, one M7 short), and the incremental passes,
-which leave kept nets alone, had 38 left in the third pass when the run was stopped at 40 minutes
+which leave kept nets alone, had 38 left in the third pass when the run was stopped after 42 minutes
 to land the session. No finish stage or sign-off ran on it. On a database routed before the
 keep-out, the nets with wires inside it must lose their wires too; the routing stage now puts
 both blockages in before its detailed route.
