@@ -65,3 +65,4 @@ check-cases: $(BUILD)/3_place.odb
 	openroad -no_splash -exit tests/cases/clock_skew_bad.tcl
 	! SLVT_INPUT=tests/cases/slvt_heavy.v openroad -no_splash -exit scripts/slvt_share.tcl
 	SCAN_DB=$(BUILD)/3_place.odb tests/cases/scan_shift_bad.sh
+	tests/cases/spef_merge_cases.sh

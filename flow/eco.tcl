@@ -6,12 +6,12 @@ source [file dirname [info script]]/load.tcl
 # estimated -24.4 ps after its repair, -60.7 ps at sign-off).
 set eco_in [expr {[info exists ::env(ECO_IN_STAGE)] ? $::env(ECO_IN_STAGE) : "5_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT_STAGE)] ? $::env(ECO_OUT_STAGE) : "5_eco"}]
-# A third, small round (eco3: 5_eco2 to 5_eco3) keeps the wires: it splits
-# slow signal loads and adds hold buffers only, with no resizing, and routes
-# only the nets that changed. Only it fails on violations that its detailed
-# route leaves, since each round before it routes the whole block again.
+# A third, small round (eco3: 5_eco2 to 5_eco3) keeps the wires and routes
+# only the nets that changed. None of these rounds fails on violations that
+# its detailed route leaves: the fourth round (flow/eco4.tcl) routes the
+# nets with violations again, and fails on any that it leaves.
 set eco_final [expr {$eco_out eq "5_eco3"}]
-set eco_last $eco_final
+set eco_last 0
 read_stage $eco_in
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -192,7 +192,25 @@ log_step "relocation and clock edits"
 # net itself: in R27's first try the moved registers' inputs read 259 ps
 # short after repair_design and 559 ps after repair_timing. Every net is
 # estimated from placement, and the extracted parasitics are read back for
-# the nets that the edits left alone (flow/spef_drop.py).
+# the nets that the edits left alone. Until R30 this read a SPEF without the
+# edited nets after the estimate, which leaves those nets with no parasitics
+# at all (a probe on R29's final database), so that the edited nets counted
+# no wire; the estimate and the extraction are now merged into one SPEF
+# (flow/spef_merge.py) and read alone.
+proc read_merged {list_file} {
+  global build_dir eco_in eco_out corners root
+  foreach file [glob -nocomplain $build_dir/${eco_out}_estimate*.spef] { file delete $file }
+  estimate_parasitics -placement -spef_file $build_dir/${eco_out}_estimate.spef
+  set written [lsort [glob -nocomplain $build_dir/${eco_out}_estimate*.spef]]
+  if {![llength $written]} { error "estimate_parasitics wrote no SPEF" }
+  foreach corner $corners {
+    set estimate [lindex $written 0]
+    foreach file $written { if {[string match *$corner* [file tail $file]]} { set estimate $file } }
+    set merged $build_dir/${eco_out}_merged_$corner.spef
+    exec python3 $root/flow/spef_merge.py $build_dir/$eco_in.spef $list_file $estimate $merged >@ stdout
+    read_spef -corner $corner $merged
+  }
+}
 set touched {}
 foreach name [dict keys $::relocated] {
   set inst [$block findInst $name]
@@ -211,11 +229,12 @@ foreach net [$block getNets] {
 }
 set list_file $build_dir/${eco_out}_edited_nets.txt
 set handle [open $list_file w]
-puts $handle [join [dict keys $touched] \n]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getTermCount] >= 2} { puts $handle $name }
+}
 close $handle
-exec python3 $root/flow/spef_drop.py $build_dir/$eco_in.spef $list_file $build_dir/${eco_in}_kept.spef >@ stdout
-estimate_parasitics -placement
-foreach corner $corners { read_spef -corner $corner $build_dir/${eco_in}_kept.spef }
+read_merged $list_file
 set out [open $report a]
 puts $out "  [dict size $touched] edited nets estimated from placement, the rest extracted"
 close $out
@@ -253,8 +272,7 @@ if {$eco_final} {
   # The swaps leave the estimated parasitics in a state that the resizer
   # refuses (EST-0104 on R27's database), so the nets are estimated and the
   # kept nets' extraction read again.
-  estimate_parasitics -placement
-  foreach corner $corners { read_spef -corner $corner $build_dir/${eco_in}_kept.spef }
+  read_merged $list_file
   report_corners "after the port-register swaps"
   log_step "port-register swaps"
 }

@@ -28,13 +28,14 @@ PDN_IN := flow/pdn.tcl $(COMMON) $(STAMPS)/floorplan.sha
 PLACE_IN := flow/place.tcl flow/scan_stitch.tcl flow/check_mode.tcl $(COMMON) $(SDC) $(STAMPS)/pdn.sha
 CTS_IN := flow/cts.tcl flow/clock_edit.tcl flow/check_mode.tcl $(COMMON) $(SDC) $(STAMPS)/place.sha
 ROUTE_IN := flow/route.tcl flow/keepout.tcl flow/clock_edit.tcl flow/clock_restore.tcl $(COMMON) $(SDC) $(STAMPS)/cts.sha
-ECO_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_drop.py $(COMMON) $(SDC) $(STAMPS)/route.sha
-ECO2_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_drop.py $(COMMON) $(SDC) $(STAMPS)/eco.sha
-ECO3_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_drop.py $(COMMON) $(SDC) $(STAMPS)/eco2.sha
-FINISH_IN := flow/finish.tcl flow/gds.py $(COMMON) $(SDC) $(STAMPS)/eco3.sha
+ECO_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/route.sha
+ECO2_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/eco.sha
+ECO3_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/eco2.sha
+ECO4_IN := flow/eco4.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/eco3.sha
+FINISH_IN := flow/finish.tcl flow/gds.py $(COMMON) $(SDC) $(STAMPS)/eco4.sha
 VIEWS_IN := flow/views.tcl $(COMMON) $(SDC) $(STAMPS)/finish.sha
 
-.PHONY: synth floorplan pdn place cts route eco eco2 eco3 finish views signoff-early check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn place cts route eco eco2 eco3 eco4 finish views signoff-early check-floorplan flow-clean FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -46,6 +47,7 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 eco2: $(BUILD)/5_eco2.odb
 eco3: $(BUILD)/5_eco3.odb
+eco4: $(BUILD)/5_eco4.odb
 finish: $(BUILD)/6_final.odb
 
 $(LOGS) $(STAMPS):
@@ -66,6 +68,7 @@ $(eval $(call content_stamp,route,$(ROUTE_IN)))
 $(eval $(call content_stamp,eco,$(ECO_IN)))
 $(eval $(call content_stamp,eco2,$(ECO2_IN)))
 $(eval $(call content_stamp,eco3,$(ECO3_IN)))
+$(eval $(call content_stamp,eco4,$(ECO4_IN)))
 $(eval $(call content_stamp,finish,$(FINISH_IN)))
 $(eval $(call content_stamp,views,$(VIEWS_IN)))
 
@@ -103,11 +106,15 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco.sha $(BUILD)/5_route.odb | $(LOGS)
 $(BUILD)/5_eco2.odb: $(STAMPS)/eco2.sha $(BUILD)/5_eco.odb | $(LOGS)
 	$(call run,env ECO_IN_STAGE=5_eco ECO_OUT_STAGE=5_eco2 $(OPENROAD) flow/eco.tcl,eco2)
 
-# Last, small round on the second round's database, keeping the wires
+# Third, small round on the second round's database, keeping the wires
 $(BUILD)/5_eco3.odb: $(STAMPS)/eco3.sha $(BUILD)/5_eco2.odb | $(LOGS)
 	$(call run,env ECO_IN_STAGE=5_eco2 ECO_OUT_STAGE=5_eco3 $(OPENROAD) flow/eco.tcl,eco3)
 
-$(BUILD)/6_final.odb: $(STAMPS)/finish.sha $(BUILD)/5_eco3.odb | $(LOGS)
+# Last round: edits judged on the extracted wires, keeping the wires
+$(BUILD)/5_eco4.odb: $(STAMPS)/eco4.sha $(BUILD)/5_eco3.odb | $(LOGS)
+	$(call run,$(OPENROAD) flow/eco4.tcl,eco4)
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish.sha $(BUILD)/5_eco4.odb | $(LOGS)
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
 
 # HAND-OFF VIEWS
