@@ -87,6 +87,15 @@ exec env EXTRACT_STAGE=$eco_in EXTRACT_SPEF=$spef_in openroad -no_splash -exit $
 foreach corner $corners { read_spef -corner $corner $spef_in }
 read_constraints $root/constraints/func.sdc
 set_dont_use $dont_use
+# Signal wires are estimated with the platform's signal RC (setRC.tcl:
+# 0.0323 kohm and 0.173 fF a micron) times 1.15: on R29's
+# final database, with every signal net estimated and the clock nets
+# extracted, the 3,001 setup endpoints within 60 ps of failing read on
+# average 30.7 ps better than extracted at the platform's RC (sd 29.3 ps)
+# and 69.4 ps worse at 1.5 times it (a probe).
+foreach corner $corners {
+  set_wire_rc -signal -corner $corner -resistance [expr {3.23151E-02 * 1.15}] -capacitance [expr {1.73323E-01 * 1.15}]
+}
 log_step extraction
 report_corners "routed database ($eco_in)"
 
@@ -394,22 +403,27 @@ proc report_port_offsets {title} {
 # 3b LATE PORT REGISTERS
 # The clocks check holds port registers to 41.65 ps from the mean arrival at
 # each corner. Above each port register later than 39 ps at SS or FF, the
-# nearest clock buffer or gate that has a next size takes it, and keeps it
-# where the latest register below it comes earlier by over 0.5 ps and none
-# below it comes earlier than -39 ps.
+# clock buffers and gates that have a next size are tried from the nearest
+# up, one at a time; a cell keeps the next size where the latest register
+# below it comes earlier by over 0.5 ps and none below it comes earlier than
+# -39 ps. In R31 the nearest (leaf buffers of one forward-data gate) gained
+# too little, and the upper levels were not tried.
 set port_resized {}
-for {set round 0} {$round < 3} {incr round} {
+set port_tried {}
+for {set round 0} {$round < 6} {incr round} {
   set offsets [cr_offsets $port_iterms]
   set picks {}
   dict for {iterm row} $offsets {
     lassign [cr_extremes $row] early late
     if {$late <= 39.0} continue
     foreach cell [clock_chain $iterm] {
+      if {[dict exists $port_tried [$cell getName]]} continue
       if {[next_size [[$cell getMaster] getName]] ne ""} { dict set picks [$cell getName] $cell; break }
     }
   }
-  set count 0
+  if {![dict size $picks]} break
   dict for {name cell} $picks {
+    dict set port_tried $name 1
     set sinks {}
     foreach sink [cr_sinks $cell] { if {[dict exists $offsets $sink]} { lappend sinks $sink } }
     if {![llength $sinks]} continue
@@ -427,12 +441,12 @@ for {set round 0} {$round < 3} {incr round} {
     }
     if {$worst_after < $worst_before - 0.5 && $earliest >= -39.0} {
       lappend port_resized "$name:$next"
-      incr count
+      # a kept cell may take the next size again in a later round
+      dict unset port_tried $name
     } else {
       replace_cell [get_cells [sta_name $cell]] [lindex [get_lib_cells */$old] 0]
     }
   }
-  if {!$count} break
 }
 say "late port registers: clock drivers resized [join $port_resized { }]"
 log_step "late port registers"
@@ -449,7 +463,14 @@ for {set round 1} {$round <= 4} {incr round} {
   lassign [setup_wns] wns tns
   say "round $round: $edited edited nets estimated, setup SS wns [ps $wns] tns [ps $tns]"
   if {$wns >= 5e-12} break
-  repair_timing -setup -setup_margin 8 -skip_buffer_removal -repair_tns 100 -max_passes 10
+  # Buffering is left out: the resizer builds a buffered net from global
+  # routes where the database has them, and on this routed database it
+  # stopped R31's first try with RSZ-0074 (a route that reached one of two
+  # pins). Sizing, Vt swaps, pin swaps and cloning remain; in a probe on
+  # R29 they took setup from -37.3 to +2.8 ps estimated in four rounds.
+  if {[catch {repair_timing -setup -setup_margin 8 -skip_buffering -skip_buffer_removal -repair_tns 100 -max_passes 10} message]} {
+    say "round $round: repair_timing stopped: $message"
+  }
   incr rounds_done
 }
 set edited [estimate_edited]
