@@ -398,10 +398,9 @@ The clock-tree stage shapes the tree that the builder makes in five ways.
   enable) move one level up where their own inputs have 60 ps of setup slack and their outputs as
   much hold slack.
 
-The repair stage runs in three rounds (``make eco``, ``eco2``, ``eco3``), each on the extracted
-wires of the routed database, with the nets that its edits change estimated from placement. Each
-round extracts its input in a session of its own (``flow/extract.tcl``) and reads the SDC only
-after the extraction. Both matter:
+The repair stage runs in four rounds (``make eco``, ``eco2``, ``eco3``, ``eco4``), each on the
+extracted wires of the routed database. Each round extracts its input in a session of its own
+(``flow/extract.tcl``) and reads the SDC only after the extraction. Both matter:
 
 - A detailed route that keeps the routed wires goes wrong on them in a session that has
   extracted them: on R27's database, with 204 nets' wires taken off, it counted 189 violations at
@@ -419,15 +418,38 @@ on R27. Their clock edits (below) are off unless ``ECO_CLOCK_EDITS=1``. The thir
 wires: it puts every register clock pin back on its routing-stage driver (``flow/clock_restore.tcl``;
 the routing stage writes the map), swaps the clock buffers and gates above late port registers
 to their SLVT twins (same outline and pins), splits slow signal loads, repairs setup (up to 30
-passes) and hold, and routes only the nets that changed, with an M2 blockage along the notch's
-west edge (``flow/keepout.tcl``). Only the third round fails on violations that its detailed
-route leaves. On R28's database (R29) its repair went from -49.5 ps to -1.5 ps estimated in
-120 s, and sign-off read -59.2 ps: the nets that a round edits are estimated from placement with
-the platform's wire RC, and came out slower when routed. Its slow-load split had put a buffer at
-the far end of one long wire for a single load, in R28 and again in R29, which kept the wire and
-added a stage to the worst path; it now skips single loads. Next: fit the estimate's wire RC to
-the extraction of the kept nets before the repair, and let the first two rounds keep the wires
-too.
+passes) and hold, and routes only the nets that changed.
+
+On R28's database (R29) the third round's repair went from -49.5 ps to -1.5 ps estimated, and
+sign-off read -59.2 ps. The cause was found on R29's final database: the rounds estimated every
+net from placement and then read a SPEF without the edited nets, and a ``read_spef`` leaves each
+net that its SPEF lacks with no parasitics at all, also after an estimate (the 48-load
+``fwd_ready`` net: 20.6 fF of wire extracted, 19.2 fF estimated, 0 after the estimate and the
+partial SPEF). Every edited net therefore counted no wire. The rounds now merge the estimate of
+the edited nets into the extraction (``flow/spef_merge.py``: OpenROAD writes its estimate in FF
+and KOHM without a name map, its extraction in PF and OHM with one) and read that one SPEF.
+Measured on the same database with every signal net estimated and the clock nets extracted, the
+placement estimate at the platform's RC read the 3,001 endpoints within 60 ps of failing 30.7 ps
+better than extracted on average (sd 29.3 ps), and 69.4 ps worse at 1.5 times the RC; the fourth
+round estimates at 1.15 times.
+
+The fourth round (``flow/eco4.tcl``) makes, first, edits that keep every wire and so are judged
+on the extraction itself: data-path cells of paths within 5 ps of failing go from LVT to the SLVT
+cell of the same size (the two differ only in their implant layers), and go back where hold at
+FF would fall under 3 ps; the clock buffers and gates above the launching registers of failing
+register paths go to SLVT one at a time, where no port register hangs below them, and stay where
+total negative slack improves and hold holds. On R29's final database these took setup from
+-59.4 to -37.3 ps and TNS from -6,218 to -857 ns, with hold at FF from 10.1 to 8.5 ps. Then, with
+incremental global routing open: drivers of clock pins over 68 ps of slew at SS take their next
+size (the forward-data clock gate that drives four register clock pins directly, ICGx1 to
+ICGx2); above port registers later than 39 ps at SS or FF the clock cells are tried at their next
+size, from the nearest up; setup is repaired in rounds of sizing, Vt swaps, pin swaps and cloning
+(no buffering: on the routed database the resizer's buffering stopped with RSZ-0074), each round
+reading the extraction back for every net whose pins did not change; then hold. The route clears
+only the nets on new, resized or moved cells, the nets that the input's route left with
+violations, and the nets with M2 or M3 wires or vias in the notch keep-out (``flow/keepout.tcl``,
+``notch_strip_nets``; 37 on R29's database, the same 37 as a reading of its DEF), and fails on
+any violation that it leaves.
 
 A relocation of output registers far from their ports (``flow/relocate.tcl``, with
 ``ECO_RELOCATE=1``) stays off: in its tries on R26's database (71 registers, 530 cells moved)

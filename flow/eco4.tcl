@@ -24,12 +24,13 @@ source [file dirname [info script]]/load.tcl
 # the input's detailed-route report lose their wires; the detailed route
 # keeps every other wire. The stage fails on any violation that it leaves.
 set eco_in [expr {[info exists ::env(ECO4_IN_STAGE)] ? $::env(ECO4_IN_STAGE) : "5_eco3"}]
-set eco_out 5_eco4
+set eco_out [expr {[info exists ::env(ECO4_OUT_STAGE)] ? $::env(ECO4_OUT_STAGE) : "5_eco4"}]
+set tag [string map {5_ {}} $eco_out]
 read_stage $eco_in
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set report $report_dir/eco4.rpt
+set report $report_dir/$tag.rpt
 file delete $report
 set step_start [clock seconds]
 
@@ -313,7 +314,7 @@ est::set_parasitics_src placement
 # and read alone. The earlier rounds' estimate plus partial SPEF gave their
 # edited nets no wires.
 proc estimate_edited {} {
-  global block net_pins build_dir root corners spef_in
+  global block net_pins build_dir root corners spef_in eco_out
   set touched {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getTermCount] < 2} continue
@@ -326,19 +327,19 @@ proc estimate_edited {} {
     foreach corner $corners { read_spef -corner $corner $spef_in }
     return 0
   }
-  set list_file $build_dir/5_eco4_edited_nets.txt
+  set list_file $build_dir/${eco_out}_edited_nets.txt
   set handle [open $list_file w]
   puts $handle [join [dict keys $touched] \n]
   close $handle
-  foreach file [glob -nocomplain $build_dir/5_eco4_estimate*.spef] { file delete $file }
-  estimate_parasitics -placement -spef_file $build_dir/5_eco4_estimate.spef
-  set written [lsort [glob -nocomplain $build_dir/5_eco4_estimate*.spef]]
+  foreach file [glob -nocomplain $build_dir/${eco_out}_estimate*.spef] { file delete $file }
+  estimate_parasitics -placement -spef_file $build_dir/${eco_out}_estimate.spef
+  set written [lsort [glob -nocomplain $build_dir/${eco_out}_estimate*.spef]]
   if {![llength $written]} { error "estimate_parasitics wrote no SPEF" }
   foreach corner $corners {
     # One file for each corner where the estimator writes several
     set estimate [lindex $written 0]
     foreach file $written { if {[string match *$corner* [file tail $file]]} { set estimate $file } }
-    set merged $build_dir/5_eco4_merged_$corner.spef
+    set merged $build_dir/${eco_out}_merged_$corner.spef
     exec python3 $root/flow/spef_merge.py $spef_in $list_file $estimate $merged >@ stdout
     read_spef -corner $corner $merged
   }
@@ -537,7 +538,7 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
 
 # GLOBAL ROUTE of the nets whose pins changed
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco4_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${tag}_congestion.rpt
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getTermCount] < 2} continue
@@ -589,7 +590,7 @@ if {[file exists $drc_in]} {
 }
 say "keep-out blockages added: $keepout; nets with M2 or M3 wires in it taken off: [llength $strip]; nets with violations in the input's route taken off: $marked"
 say "wires taken off for the detailed route: $cleared nets"
-detailed_route -output_drc $report_dir/eco4_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 log_step "detailed route"
 
@@ -607,7 +608,7 @@ check_antennas
 if {[ant::antenna_violation_count]} { check_fail "[ant::antenna_violation_count] nets break the antenna rules" }
 if {$violations} { check_fail "detailed routing left $violations violations" }
 if {![design_is_routed]} { check_fail "some nets are not routed" }
-finish_checks eco4 $eco_out
+finish_checks $tag $eco_out
 write_stage $eco_out
 
 # TIMING AFTER ROUTING
