@@ -106,7 +106,11 @@ source $root/flow/keepout.tcl
 
 # SNAPSHOT: master, location and width of every instance, fill excluded;
 # pin count of every net
-remove_fillers
+# With ECO4_VT_ONLY=1 the round makes only the swaps (steps 1 and 2), which
+# keep every cell's outline, pins and wires, and writes the database with
+# no legalization or routing.
+set vt_only_round [expr {[info exists ::env(ECO4_VT_ONLY)] && $::env(ECO4_VT_ONLY)}]
+if {!$vt_only_round} { remove_fillers }
 set before {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -173,6 +177,26 @@ proc db_inst {name} {
 }
 proc vt_swap {inst master} {
   replace_cell [get_cells [sta_name $inst]] [lindex [get_lib_cells */[$master getName]] 0]
+}
+
+# PORT REGISTERS: offsets from the mean arrival (SS and FF)
+proc report_port_offsets {title} {
+  global port_iterms
+  set offsets [cr_offsets $port_iterms]
+  set rows {}
+  set spread {}
+  dict for {iterm row} $offsets {
+    lassign [cr_extremes $row] early late
+    lappend spread $early $late
+    lappend rows [list [[$iterm getInst] getName] $early $late]
+  }
+  say [format "$title: port registers %.1f to %.1f ps off the mean (SS and FF)" \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+  foreach {what index order} {"latest" 2 -decreasing "earliest" 1 -increasing} {
+    foreach row [lrange [lsort -real -index $index $order $rows] 0 3] {
+      say [format "    %-8s %-56s %7.1f %7.1f" $what {*}$row]
+    }
+  }
 }
 
 # 1 DATA-PATH VT SWAPS
@@ -298,6 +322,18 @@ foreach path [report_paths -path_delay min -scenes fast -slack_max $vt(hold_marg
 say "data-path swaps undone for hold with scan_en free: $count"
 report_corners "with scan_en free (extracted)"
 
+if {$vt_only_round} {
+  report_port_offsets "after the swaps"
+  scan_free 0
+  check_constrained
+  check_placement
+  if {![design_is_routed]} { check_fail "some nets are not routed" }
+  finish_checks $tag $eco_out
+  write_stage $eco_out
+  say "swaps only: database written with every wire kept"
+  exit 0
+}
+
 # INCREMENTAL GLOBAL ROUTING from here: it records every net whose pins
 # change, and routes those again at the end around the wires that stay.
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -382,25 +418,6 @@ for {set round 0} {$round < 3} {incr round} {
 say "clock-pin slew: drivers resized [join $resized_clock { }]"
 log_step "clock-pin slew"
 
-# PORT REGISTERS: offsets from the mean arrival (SS and FF)
-proc report_port_offsets {title} {
-  global port_iterms
-  set offsets [cr_offsets $port_iterms]
-  set rows {}
-  set spread {}
-  dict for {iterm row} $offsets {
-    lassign [cr_extremes $row] early late
-    lappend spread $early $late
-    lappend rows [list [[$iterm getInst] getName] $early $late]
-  }
-  say [format "$title: port registers %.1f to %.1f ps off the mean (SS and FF)" \
-    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
-  foreach {what index order} {"latest" 2 -decreasing "earliest" 1 -increasing} {
-    foreach row [lrange [lsort -real -index $index $order $rows] 0 3] {
-      say [format "    %-8s %-56s %7.1f %7.1f" $what {*}$row]
-    }
-  }
-}
 # 3b LATE PORT REGISTERS
 # The clocks check holds port registers to 41.65 ps from the mean arrival at
 # each corner. Above each port register later than 39 ps at SS or FF, the
