@@ -202,11 +202,11 @@ proc report_port_offsets {title} {
 # 1 DATA-PATH VT SWAPS
 # On R29's final database this took setup at SS from -59.4 to -48.2 ps (TNS
 # -6,218 to -2,751 ns) with 918 cells and no change to hold at FF (a probe).
-set vt(margin) 5.0
-set vt(hold_margin) 3.0
+set swap_margin 5.0
+set swap_hold_margin 3.0
 set swapped {}
 for {set round 0} {$round < 10} {incr round} {
-  set paths [report_paths -path_delay max -scenes slow -slack_max $vt(margin)]
+  set paths [report_paths -path_delay max -scenes slow -slack_max $swap_margin]
   set count 0
   foreach path $paths {
     foreach name [lindex $path 3] {
@@ -226,7 +226,7 @@ for {set round 0} {$round < 10} {incr round} {
 set undone 0
 for {set round 0} {$round < 5} {incr round} {
   set count 0
-  foreach path [report_paths -path_delay min -scenes fast -slack_max $vt(hold_margin)] {
+  foreach path [report_paths -path_delay min -scenes fast -slack_max $swap_hold_margin] {
     foreach name [lindex $path 3] {
       if {![dict exists $swapped $name]} continue
       vt_swap [db_inst $name] [[ord::get_db] findMaster [dict get $swapped $name]]
@@ -294,7 +294,7 @@ foreach {name count} $order {
   vt_swap $cell [cr_fast_twin $cell]
   lassign [setup_wns] wns2 tns2
   set hold2 [hold_wns]
-  if {$tns2 > $tns + 1e-13 && $wns2 >= $wns - 1e-13 && $hold2 >= min($hold, $vt(hold_margin) * 1e-12)} {
+  if {$tns2 > $tns + 1e-13 && $wns2 >= $wns - 1e-13 && $hold2 >= min($hold, $swap_hold_margin * 1e-12)} {
     lappend kept $name
     set wns $wns2
     set tns $tns2
@@ -311,7 +311,7 @@ report_corners "after the clock swaps (extracted)"
 # margin go back
 scan_free 1
 set count 0
-foreach path [report_paths -path_delay min -scenes fast -slack_max $vt(hold_margin)] {
+foreach path [report_paths -path_delay min -scenes fast -slack_max $swap_hold_margin] {
   foreach name [lindex $path 3] {
     if {![dict exists $swapped $name]} continue
     vt_swap [db_inst $name] [[ord::get_db] findMaster [dict get $swapped $name]]
