@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-read_stage [expr {[info exists ::env(FINISH_IN_STAGE)] ? $::env(FINISH_IN_STAGE) : "5_eco4"}]
+read_stage [expr {[info exists ::env(FINISH_IN_STAGE)] ? $::env(FINISH_IN_STAGE) : "5_eco5"}]
 set ::clock_tree_built 1
 
 # PORT NETS

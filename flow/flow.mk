@@ -32,10 +32,11 @@ ECO_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.t
 ECO2_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/eco.sha
 ECO3_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/eco2.sha
 ECO4_IN := flow/eco4.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/eco3.sha
-FINISH_IN := flow/finish.tcl flow/gds.py $(COMMON) $(SDC) $(STAMPS)/eco4.sha
+ECO5_IN := $(ECO4_IN) $(STAMPS)/eco4.sha
+FINISH_IN := flow/finish.tcl flow/gds.py $(COMMON) $(SDC) $(STAMPS)/eco5.sha
 VIEWS_IN := flow/views.tcl $(COMMON) $(SDC) $(STAMPS)/finish.sha
 
-.PHONY: synth floorplan pdn place cts route eco eco2 eco3 eco4 finish views signoff-early check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn place cts route eco eco2 eco3 eco4 eco5 finish views signoff-early check-floorplan flow-clean FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -48,6 +49,7 @@ eco: $(BUILD)/5_eco.odb
 eco2: $(BUILD)/5_eco2.odb
 eco3: $(BUILD)/5_eco3.odb
 eco4: $(BUILD)/5_eco4.odb
+eco5: $(BUILD)/5_eco5.odb
 finish: $(BUILD)/6_final.odb
 
 $(LOGS) $(STAMPS):
@@ -69,6 +71,7 @@ $(eval $(call content_stamp,eco,$(ECO_IN)))
 $(eval $(call content_stamp,eco2,$(ECO2_IN)))
 $(eval $(call content_stamp,eco3,$(ECO3_IN)))
 $(eval $(call content_stamp,eco4,$(ECO4_IN)))
+$(eval $(call content_stamp,eco5,$(ECO5_IN)))
 $(eval $(call content_stamp,finish,$(FINISH_IN)))
 $(eval $(call content_stamp,views,$(VIEWS_IN)))
 
@@ -114,7 +117,12 @@ $(BUILD)/5_eco3.odb: $(STAMPS)/eco3.sha $(BUILD)/5_eco2.odb | $(LOGS)
 $(BUILD)/5_eco4.odb: $(STAMPS)/eco4.sha $(BUILD)/5_eco3.odb | $(LOGS)
 	$(call run,$(OPENROAD) flow/eco4.tcl,eco4)
 
-$(BUILD)/6_final.odb: $(STAMPS)/finish.sha $(BUILD)/5_eco4.odb | $(LOGS)
+# The swaps of the last round again on its routed and extracted output,
+# keeping every wire (no legalization or routing)
+$(BUILD)/5_eco5.odb: $(STAMPS)/eco5.sha $(BUILD)/5_eco4.odb | $(LOGS)
+	$(call run,env ECO4_IN_STAGE=5_eco4 ECO4_OUT_STAGE=5_eco5 ECO4_VT_ONLY=1 $(OPENROAD) flow/eco4.tcl,eco5)
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish.sha $(BUILD)/5_eco5.odb | $(LOGS)
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
 
 # HAND-OFF VIEWS

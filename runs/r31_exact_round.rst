@@ -1,0 +1,94 @@
+R31 the repair stage's fourth round on R29
+===========================================
+
+R31 is the repair stage's fourth round (``flow/eco4.tcl``, ``make eco4``) on R29's routed
+database: R29's ``5_eco3_failed.odb`` stood in for ``5_eco3.odb`` and its detailed-route report for
+``eco3_drc.rpt``. It was run by hand from a worktree at 1d65b82, at eight threads; the finish stage
+and sign-off ran by hand after it. ``make`` would make the same round on its own third round's
+output.
+
+Probes on R29's final database
+------------------------------
+
+Each probe loaded R29's ``6_final.odb`` with its extraction at both corners and the functional
+SDC, in OpenROAD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - result
+   * - every cell on a path within 5 ps of failing, LVT to the SLVT cell of the same size, in up
+       to ten rounds; hold at FF checked after
+     - setup at SS from -59.4 to -48.2 ps, TNS from -6,218 to -2,751 ns, 918 cells; hold at FF
+       unchanged (10.1 ps). The SLVT cell of an LVT cell differs only in its implant layers
+       (the two LEFs agree once the names and the implant layers are taken out), so the swap
+       keeps every wire and its extraction.
+   * - the 48-load ``fwd_ready`` net (``net16515``) taken out of the SPEF, every net estimated
+       from placement, then that SPEF read
+     - wire capacitance 20.6 fF extracted, 19.2 fF estimated, 0 after the estimate and the SPEF
+       (1,382 unannotated drivers against 1,381 with the whole SPEF). A ``read_spef`` leaves every
+       net that its SPEF lacks with no parasitics at all, also after an estimate.
+   * - every signal net estimated from placement, the clock nets extracted (one SPEF merged by
+       ``flow/spef_merge.py``), the 3,001 setup endpoints within 60 ps of failing compared with
+       the extraction
+     - platform RC: 30.7 ps better on average (sd 29.3 ps, 10th to 90th percentile -5.7 to
+       +70.7 ps); 1.5 times the RC: 69.4 ps worse (sd 50.6 ps); 1.0 times R and 2.0 times C:
+       94.1 ps worse
+   * - M2 or M3 wires and vias in the notch keep-out strip (``notch_strip_nets``), against a
+       reading of R29's DEF
+     - the same 37 nets (26 ``desc_data`` bits, ``desc_valid`` and ten of their buffers' nets)
+
+So the earlier rounds, which estimated every net and then read a SPEF without the edited nets,
+gave each edited net no wire at all: this explains why R29's round estimated -1.5 ps and
+sign-off read -59.2 ps.
+
+Tries
+-----
+
+- The first try (the script of 918b317, with ``flow/spef_merge.py`` of 492a24b) stopped in
+  its first setup repair with RSZ-0074: the resizer built a buffered net from the routed
+  database's global routes and found a route that reached one of two pins. The repair now leaves
+  buffering out (sizing, Vt swaps, pin swaps and cloning remain).
+- The second try stopped after legalization, when the script was edited while the run read it
+  (OpenROAD reads a script as it runs it); runs now start from a worktree.
+- The third try stopped at the fill step: an array named ``vt`` met the fill loop's variable.
+  Each try made the same edits up to where it stopped.
+
+The round's report
+------------------
+
+.. code-block:: text
+
+   routed database (5_eco3)
+     setup SS  wns -59.4  tns -6217.6
+     hold FF   wns 10.1
+   data-path cells swapped to SLVT: 1379 (0 undone for hold)
+   after the data-path swaps (extracted)
+     setup SS  wns -42.6  tns -2242.0
+     hold FF   wns 8.5
+   clock cells above launching registers: 4 found, 4 tried, 4 swapped to SLVT: clock_leaf_23
+     clkbuf_1_1_0_u_csr.table_clk clkbuf_0_u_csr.table_clk u_csr.u_table_gate.u_icg
+   after the clock swaps (extracted)
+     setup SS  wns -37.3  tns -856.7
+     hold FF   wns 8.5
+   clock-pin slew: drivers resized u_outer.u_fwd_gate.u_icg_split7:ICGx2_ASAP7_75t_SL
+   late port registers: clock drivers resized u_outer.u_fwd_gate.u_icg_split7:ICGx3_ASAP7_75t_SL
+   before the repair: port registers -38.2 to 38.6 ps off the mean (SS and FF)
+     latest   u_outer.fwd_data[200]   13.2 (SS)  38.6 (FF)
+     earliest u_policy.p0_meta[49]   -38.2 (SS) -24.2 (FF)
+   round 1: 0 edited nets estimated, setup SS wns -37.3 tns -873.5
+   round 2: 46 edited nets estimated, setup SS wns -10.4 tns -89.7
+   round 3: 71 edited nets estimated, setup SS wns -7.6 tns -8.9
+   round 4: 73 edited nets estimated, setup SS wns -4.9 tns -17.9
+   after the setup repair (77 edited nets estimated, the rest extracted)
+     setup SS  wns 0.3  tns 0.0
+     hold FF   wns 4.2
+   repair hold: 40 endpoints, 39 hold buffers
+
+The four setup rounds resized 371 cells (58 up, 313 to the other Vt), swapped pins on 65 and
+cloned 9. The clock swaps are the table clock's branch above the CSR's table registers, whose
+paths into the byte clock gates' enables and the table write data missed by up to 48 ps. The
+forward-data clock gate ``u_icg_split7`` drove four register clock pins directly at 86 ps of slew
+at SS (69.5 ps at TT in R29's sign-off, limit 60 ps); at ICGx3 its 52 late port registers came
+from 51.5 to 38.6 ps at FF.

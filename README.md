@@ -70,7 +70,7 @@ committed files.
 | `make bench` | every testbench run of `design.json` in Verilator |
 | `make xcheck` | the four-state check of the control outputs after reset (Icarus) |
 | `make model` | the two protocol models (Rumur), outside CI |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `finish` | one flow stage each, with a checkpoint in `build/ipse/`; a stage reruns when the content of its inputs changes; `eco` to `eco4` are the rounds of the repair stage on the routed database (the first two route the whole block again, the last two keep the wires; each extracts its input in a session of its own; `eco4` makes the Vt swaps that keep every wire first and judges them on the extraction, and fails on any route violation) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `finish` | one flow stage each, with a checkpoint in `build/ipse/`; a stage reruns when the content of its inputs changes; `eco` to `eco5` are the rounds of the repair stage on the routed database (the first two route the whole block again, the rest keep the wires; each extracts its input in a session of its own; `eco4` makes the Vt swaps that keep every wire first and judges them on the extraction, and fails on any route violation; `eco5` makes those swaps again on `eco4`'s routed output, with no routing) |
 | `make signoff` | the whole flow, `signoff run signoff/ipse.toml`, then the own checks (`make own-checks`: four-state check, scan shift, SLVT share, floorplan and pin targets on the final database, clock skew between the domains) |
 | `make views` | the hand-off views from the final database: Liberty and SPEF per corner, abstract LEF, SDC; `make finish` writes the GDS, DEF and netlist |
 
