@@ -243,7 +243,9 @@ report_corners "after the data-path swaps (extracted)"
 
 # 2 CLOCK SWAPS ABOVE LAUNCHING REGISTERS
 # Port registers' clock arrivals are held to the mean by the clocks check,
-# so no cell above one is swapped.
+# so no cell above one is swapped; with ECO4_PORT_GUARD=1 (the swaps-only
+# round, eco5) such a cell is tried too, and keeps the swap only where every
+# port register below it stays within 39 ps of the mean at SS and FF.
 proc clock_chain {iterm} {
   set chain {}
   set net [$iterm getNet]
@@ -258,6 +260,9 @@ proc clock_chain {iterm} {
   return $chain
 }
 set port_iterms [ce_port_iterms]
+set port_guard [expr {[info exists ::env(ECO4_PORT_GUARD)] && $::env(ECO4_PORT_GUARD)}]
+set port_set {}
+foreach iterm $port_iterms { dict set port_set $iterm 1 }
 set port_tree {}
 foreach iterm $port_iterms {
   foreach cell [clock_chain $iterm] { dict set port_tree [$cell getName] 1 }
@@ -277,7 +282,7 @@ foreach path $paths {
   foreach cell [clock_chain $cclk] { dict set common [$cell getName] 1 }
   foreach cell [clock_chain $lclk] {
     set name [$cell getName]
-    if {[dict exists $common $name] || [dict exists $port_tree $name]} continue
+    if {[dict exists $common $name] || ([dict exists $port_tree $name] && !$port_guard)} continue
     if {[cr_fast_twin $cell] eq ""} continue
     dict set candidates $name $cell
     dict incr uses $name
@@ -294,7 +299,16 @@ foreach {name count} $order {
   vt_swap $cell [cr_fast_twin $cell]
   lassign [setup_wns] wns2 tns2
   set hold2 [hold_wns]
-  if {$tns2 > $tns + 1e-13 && $wns2 >= $wns - 1e-13 && $hold2 >= min($hold, $swap_hold_margin * 1e-12)} {
+  set ports_ok 1
+  if {[dict exists $port_tree $name] && $tns2 > $tns + 1e-13} {
+    set sinks {}
+    foreach sink [cr_sinks $cell] { if {[dict exists $port_set $sink]} { lappend sinks $sink } }
+    dict for {sink row} [cr_offsets $sinks] {
+      lassign [cr_extremes $row] early late
+      if {$early < -39.0 || $late > 39.0} { set ports_ok 0; break }
+    }
+  }
+  if {$ports_ok && $tns2 > $tns + 1e-13 && $wns2 >= $wns - 1e-13 && $hold2 >= min($hold, $swap_hold_margin * 1e-12)} {
     lappend kept $name
     set wns $wns2
     set tns $tns2

@@ -120,7 +120,7 @@ $(BUILD)/5_eco4.odb: $(STAMPS)/eco4.sha $(BUILD)/5_eco3.odb | $(LOGS)
 # The swaps of the last round again on its routed and extracted output,
 # keeping every wire (no legalization or routing)
 $(BUILD)/5_eco5.odb: $(STAMPS)/eco5.sha $(BUILD)/5_eco4.odb | $(LOGS)
-	$(call run,env ECO4_IN_STAGE=5_eco4 ECO4_OUT_STAGE=5_eco5 ECO4_VT_ONLY=1 $(OPENROAD) flow/eco4.tcl,eco5)
+	$(call run,env ECO4_IN_STAGE=5_eco4 ECO4_OUT_STAGE=5_eco5 ECO4_VT_ONLY=1 ECO4_PORT_GUARD=1 $(OPENROAD) flow/eco4.tcl,eco5)
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha $(BUILD)/5_eco5.odb | $(LOGS)
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
