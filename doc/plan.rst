@@ -449,7 +449,12 @@ reading the extraction back for every net whose pins did not change; then hold. 
 only the nets on new, resized or moved cells, the nets that the input's route left with
 violations, and the nets with M2 or M3 wires or vias in the notch keep-out (``flow/keepout.tcl``,
 ``notch_strip_nets``; 37 on R29's database, the same 37 as a reading of its DEF), and fails on
-any violation that it leaves.
+any violation that it leaves. On R29's database (R31) the round's repair ended at +0.3 ps
+estimated and the route, clean, read -12.8 ps at SS on 7 endpoints; the forward-data clock gate
+went to ICGx3, which put every port register within the limit (38.9 ps at FF) and every clock pin
+under 60 ps of slew at TT. A round of the swaps alone follows on the routed output (``eco5``,
+no routing); it also tries the clock cells above port registers, and keeps such a swap only
+where every port register below stays within 39 ps of the mean at SS and FF.
 
 A relocation of output registers far from their ports (``flow/relocate.tcl``, with
 ``ECO_RELOCATE=1``) stays off: in its tries on R26's database (71 registers, 530 cells moved)

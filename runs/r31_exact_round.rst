@@ -92,3 +92,61 @@ paths into the byte clock gates' enables and the table write data missed by up t
 forward-data clock gate ``u_icg_split7`` drove four register clock pins directly at 86 ps of slew
 at SS (69.5 ps at TT in R29's sign-off, limit 60 ps); at ICGx3 its 52 late port registers came
 from 51.5 to 38.6 ps at FF.
+
+The legalization moved 22 cells (new and resized ones only); the incremental global route took
+the wires off 906 nets, and the detailed route took off the 37 nets with M2 or M3 wires in the
+notch keep-out as well (the M3 blockage was new on R29's database). It kept every other wire and
+ended its first pass with 3,419 violations and its last with none (2,289 s). In all: 48 cells
+added (39 hold buffers and 9 clones), 43 resized, 1,669 swapped to the other Vt, none removed.
+
+.. code-block:: text
+
+   after detailed route, extracted
+     setup SS  wns -12.8  tns -101.0
+     hold FF   wns 4.3
+
+So the route cost 13.1 ps against the estimate at 1.15 times the platform's RC.
+
+Swaps-only round and finish
+---------------------------
+
+The same script with ``ECO4_IN_STAGE=5_eco4 ECO4_OUT_STAGE=5_eco5 ECO4_VT_ONLY=1`` (before the port
+guard existed) on the routed output: 4 data-path cells to SLVT, no clock cell found, TNS -101.0
+to -27.4 ns, WNS unchanged at -12.8 ps (the worst paths had no LVT cell left); port registers
+-38.2 to 38.9 ps at SS and FF. The finish stage (``FINISH_IN_STAGE=5_eco5``) read -12.8 ps and TNS
+-27.4 ns at SS and 4.1 ps of hold at FF. SLVT share: 3,897 of 84,141 cells (4.63%).
+
+Sign-off
+--------
+
+From a checkout of 1d65b82 (the sign-off configuration is unchanged since R29), in groups:
+``--only timing -j 6``, ``logic,layout -j 4``, ``decks -j 3``, ``gatesim -j 2``. The logic and
+gatesim groups first ran without the synthesised netlist in the run's folder (``size``,
+``equiv`` and gatesim's ``synth/build`` stopped on the missing file); ``size,equiv`` and
+``gatesim`` ran again once it was linked.
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/SS: -0.012764 ns, u_csr.tbl_table[2]$_SDFF_PN0_/QN to
+              u_csr.g_table_word[0].g_byte[2].u_gate.u_icg/ENA; 7 of 32097 endpoints miss,
+              by 0.02739 ns in all
+         setup TT +78.4 ps, FF +117.2 ps; output setup SS +16.7 ps (fwd_data[131]);
+         hold SS +11.7, TT +15.6, FF +4.1 ps (rx_data[334] into p0_key[14]), both modes
+   FAIL  clocks       16 of 17 items passed: every port-skew and slew item passes (clk 38.2 ps
+              at SS, p0_meta[49] early; 33.0 ps at TT; 38.9 ps at FF, fwd_data[200] late;
+              clock-pin slew 55.4 ps at TT); the failure is the pending row ipse:clocks,
+              which must go
+   FAIL  routing      6 of 7 items passed: 0 violations, opens and shorts; the failure is the
+              pending row ipse:routing, which must go
+   PASS  parasitics, electrical, corners, sdc, constrained, exceptions, size, equiv,
+         placement, structure, grid, macros, crossings, power (139.1 mW), ir (VDD 1.82%,
+         VSS 1.085%), rtl, lvs
+
+The project's own checks on R31's final database: scan shift PASS (16 chains), four-state
+simulation PASS, SLVT share 4.63%, the floorplan and final-layout check PASS (once the
+floorplan database was linked into the run's folder; its first call stopped on the missing
+file), clock skew between the domains PASS (-0.5 ps at SS, 27.0 ps at FF).
+
+Gatesim on R31's final netlist passed 24 of 24 items (its second run). The DRC deck on R31 had
+not ended when this record was written.

@@ -312,3 +312,14 @@ beside this file.
        stopped
      - as R29
      - ``r28_kept_wire_rounds.rst``
+   * - R31
+     - 3281fb7
+     - the repair stage's fourth round (``eco4``) and its swaps-only round (``eco5``, without the
+       port guard) on R29, finish by hand, sign-off (timing; logic, layout; decks; gatesim)
+     - +0.3 (repair, estimated), -12.8 (after the route, extracted; sign-off, SS)
+     - -0.027 (sign-off)
+     - +4.1 (sign-off, FF)
+     - none
+     - 0
+     - 12,982
+     - ``r31_exact_round.rst``

@@ -7,9 +7,9 @@ the AES-GCM cluster. Pass 2 takes the cluster's completions in any order, restor
 updates the replay window, builds the tunnel IPv4 and ESP headers and sends the beat on to
 forwarding. The block is one flat ASAP7 level, `ipse`, at 1.2 GHz, with 17 SRAM macros.
 
-![Routed layout](runs/images/r29_route.png)
+![Routed layout](runs/images/r31_route.png)
 
-The picture is the routed database of run R29, drawn from its GDS: signal metal M1 to M7 over the
+The picture is the routed database of run R31, drawn from its GDS: signal metal M1 to M7 over the
 L-shaped core, with the cipher cluster's notch to the northeast. The three policy ways stand in one
 row at the north face, the context and sequence banks surround the inner corner, and the counter
 banks and the completion buffer sit along the south and east faces.
@@ -17,23 +17,22 @@ banks and the completion buffer sit along the south and east faces.
 **This revision is not signed off.** The flow runs from RTL to GDS. The RTL is frozen as of
 3281fb7 (tag `rtl-freeze`; the plan's floorplan section gives the outline of record). R25 took
 that RTL through routing; R26 and R27 are the repair stage's first two rounds on it (each routing
-the whole block again), R28 its last round on R27 and R29 that round again on R28, both keeping
-the routed wires. Each detailed route since R26 has left one spacing violation at a pin on the
-notch's west edge, so the finish stage ran by hand. Sign-off on R29 (timing, logic, layout,
-decks and gatesim groups) passed hold at every corner, signal slew, capacitance and fanout, size,
-structure, placement, grid, crossings, equivalence with the synthesised netlist, macros,
-parasitics, corners, sdc, constraints and exceptions, RTL, power, IR drop, LVS, the DRC deck and
-the bench on the final netlist (gatesim, 24 of 24).
-Setup at SS (-59.2 ps on R29, -49.5 ps on R28), the core clock's port registers at TT and FF, four
-clock pins' slew at TT and the one routing violation are open. `signoff/pending` lists each open
-item with its figure, and `runs/runs.rst` has a record of each run.
+the whole block again), R28 and R29 its third round twice, and R31 its fourth round and the
+swaps-only round after it on R29, all three keeping the routed wires. Sign-off on R31 (timing,
+logic, layout, decks and gatesim groups) passes hold at every corner, setup at TT and FF, the
+clocks check (port registers and clock-pin slew at every corner), routing, signal slew,
+capacitance and fanout, size, structure, placement, grid, crossings, equivalence with the
+synthesised netlist, macros, parasitics, corners, sdc, constraints and exceptions, RTL, power, IR
+drop and LVS. Setup at SS misses by 12.8 ps on 7 of 32,097 endpoints (R29: 59.2 ps on 388).
+`signoff/pending` lists each open item with its figure, and `runs/runs.rst` has a record of each
+run.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at sign-off, setup | slack 0 at SS, TT and FF | -59.2 ps at SS, 388 endpoints, TNS -6.20 ns (`rx_data[334]` into the policy store entries, behind two slow-load buffers on one long wire); TT and FF pass; `fwd_data` outputs pass (R28: -49.5 ps, 464 endpoints, TNS -7.31 ns, the CSR's table-write enables into the byte clock gates and `fwd_ready` into `fwd_meta`; R27: -66.0 ps) | R29 |
-| core clock at sign-off, hold | slack 0 at every corner | +10.1 ps at FF, +10.2 ps at SS, +15.9 ps at TT, in both modes (R27: -5.5 ps at FF) | R29 |
+| core clock at sign-off, setup | slack 0 at SS, TT and FF | -12.8 ps at SS on 7 endpoints, TNS -0.027 ns (the CSR's table registers into the byte clock gates' enables and one table-write data bit); TT +78.4 ps, FF +117.2 ps; `fwd_data` outputs +16.7 ps at SS (R29: -59.2 ps on 388 endpoints; R28: -49.5 ps) | R31 |
+| core clock at sign-off, hold | slack 0 at every corner | +4.1 ps at FF, +11.7 ps at SS, +15.6 ps at TT, in both modes (R29: +10.1 ps at FF) | R31 |
 | core clock at placement | within about 5% (-42 ps) | WNS -38.3 ps, TNS -1.08 ns (ideal clocks, one placement) | R24 (3281fb7) |
 | pass-1 throughput | 496 per 1,000 cycles | 499.4 | bench `workload`, RTL of 3281fb7 |
 | pass-2 throughput | 496 per 1,000 cycles | 499.4 | bench `workload`, RTL of 3281fb7 |
@@ -41,16 +40,16 @@ item with its figure, and `runs/runs.rst` has a record of each run.
 | pass-2 latency | 7 cycles | 7 | bench `latency`, RTL of 3281fb7 |
 | utilization at floorplan | 52% | 51.99% over the L (W 193.32 um) | R25 |
 | cells | about 50,000 (ceiling 100,000) | 64,933 at synthesis (sign-off count) | R25 |
-| SLVT share | 28% of cells | 2.62% (2,204 of 84,093 cells) | R29 |
-| skew between `clk` and `axi_clk` | within 50 ps | 0.3 ps at SS, 27.1 ps at FF (mean register arrivals, sign-off parasitics) | R29 |
-| port registers against the mean arrival | 5% of the period (41.65 ps, `axi_clk` 83.3 ps) | `clk` 45.8 ps at TT and 51.3 ps at FF, 52 of 3,202 over, `fwd_data` late; SS within (R27: 105.4 ps at SS; R25 before the repair stage: 44.2 ps); `axi_clk` within | R29 |
-| clock-pin slew at TT | 60 ps | 69.5 ps on 4 pins (`fwd_data`, on a clock gate that drives them directly; R27: 78.2 ps) | R29 |
-| signal slew at SS | 320 ps | every pin within its limit at every corner (R27: 331.3 ps, 9 pins over) | R28, R29 |
-| static IR drop | 3% per rail | VDD 1.82%, VSS 1.085% | R29 |
-| DRC, LVS | clean | clean (the DRC deck in 3,243 s at -j 3) | R29 |
-| scan | 16 chains, every chain shifts | 16 chains of 941 or 942 flops (one lockup latch) shift through the final netlist | R29 |
-| power on the workload | reported | 139.0 mW (115.8 mW of it the SRAM macros); cell area 12,974 um2, 84,093 placed cells | R29 |
-| final netlist on the bench | every bench run passes | 24 of 24 items, on the synthesised and the final netlist | R29 (sign-off gatesim) |
+| SLVT share | 28% of cells | 4.63% (3,897 of 84,141 cells) | R31 |
+| skew between `clk` and `axi_clk` | within 50 ps | -0.5 ps at SS, 27.0 ps at FF (mean register arrivals, sign-off parasitics) | R31 |
+| port registers against the mean arrival | 5% of the period (41.65 ps, `axi_clk` 83.3 ps) | `clk` 38.2 ps at SS (`p0_meta`, early), 33.0 ps at TT, 38.9 ps at FF (`fwd_data[200]`, late), all 3,202 within (R29: 45.8 ps at TT, 51.3 ps at FF); `axi_clk` within | R31 |
+| clock-pin slew at TT | 60 ps | 55.4 ps, every pin within (R29: 69.5 ps on 4 pins behind a forward-data clock gate, now ICGx3) | R31 |
+| signal slew at SS | 320 ps | every pin within its limit at every corner (R27: 331.3 ps, 9 pins over) | R28, R29, R31 |
+| static IR drop | 3% per rail | VDD 1.82%, VSS 1.085% | R31 |
+| DRC, LVS | clean | LVS clean and routing 0 violations (R31); the DRC deck clean on R29 (3,243 s at -j 3); its run on R31 had not ended at this revision | R29, R31 |
+| scan | 16 chains, every chain shifts | 16 chains of 941 or 942 flops (one lockup latch) shift through the final netlist | R31 |
+| power on the workload | reported | 139.1 mW (115.8 mW of it the SRAM macros); cell area 12,982 um2, 84,141 placed cells | R31 |
+| final netlist on the bench | every bench run passes | 24 of 24 items, on the synthesised and the final netlist | R31 (sign-off gatesim) |
 | coverage | 90% lines and branches | 99.53% lines, 99.01% branches | sign-off function checks, RTL of 3281fb7 |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off function checks, RTL of 3281fb7 |
 
@@ -95,42 +94,26 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 
 `signoff/pending` lists every sign-off item that is not met, with its figure. The main ones:
 
-- Timing. On R29 setup fails by 59.2 ps at SS (388 endpoints, TNS -6.20 ns); TT, FF, hold at
-  every corner and the `fwd_data` outputs pass. The worst path runs from `rx_data[334]` over one
-  long wire into the four policy store entries: the last round's slow-load split put a buffer at
-  the far end of that wire, twice (R28 and R29), which keeps the wire and adds a stage; the split
-  now skips single loads. Next come `fwd_ready` into the `fwd_meta` registers (-50.2 ps; the
-  forward-data registers lie up to 290 um from their ports) and the CSR's table-write enables
-  into the byte clock gates (-48.0 ps in the finish stage's report; the table registers sit
-  behind the table clock gate, and the byte gates' checks take that skew). R28 read -49.5 ps
-  there (464 endpoints, TNS -7.31 ns). The
-  last round keeps the routed wires now, so its estimate is exact on the nets that it does not
-  touch, but it estimates the nets that it edits from placement, and those came out slower when
-  routed: R29's round estimated -1.5 ps and sign-off read -59.2 ps. The placement estimate's
-  wire RC should be fitted to the extraction of the kept nets before the repair, and the
-  forward-data registers placed by their ports.
-- Routing: every detailed route since R26 has left one spacing violation between a `desc_data`
-  net and the notch's obstruction at the pins on the notch's west edge: M2 for `desc_data[243]`
-  in R26 and R27, and, once an M2 blockage ran along that edge (R28), an M4 line end of
-  `desc_data[241]` 43 nm from the edge in R28 and R29 (0.72 um apart). The keep-out now covers
-  M3 as well, so that the pins there take their wires on M4 from the west; put over R29's kept
-  wires by a reroute of that net (R30, `flow/reroute.tcl`), it lay over other nets' M3 wires (40
-  shorts in the first pass, 38 violations left when the run was stopped), so it needs a route
-  that starts with it, as the routing stage's now does. Each time the check failed and the
-  finish stage ran by hand.
-- Kept-wire detailed route: until R28 a route that kept the wires counted millions of
-  violations on untouched nets. The cause was the extraction in the same session (a probe on
-  R27's database: 189 violations at 30% of the first pass without it, 1,855,506 with it); the
-  repair stage now extracts in a session of its own, and R28's and R29's routes kept 85,000 nets'
-  wires and ended with one violation each (52 and 43 minutes). `make` still routes the whole
-  block in the first two rounds; with the kept-wire route working, they could keep the wires too.
-- Clock trees. On R29 the core clock's port registers reach 45.8 ps from the mean at TT and 51.3 ps at FF (52 of 3,202 over the 41.65 ps limit; SS is within it), the late ones forward-data registers, and four forward-data clock pins 69.5 ps of slew at TT (limit 60). The last round put the register clock pins back on their
-  routing-stage drivers (96 of the 129 pins that the earlier rounds' clock edits had moved; 33
-  had lost their driver) and swapped the clock cells above late port registers to SLVT; the
-  earliest port registers (`p0_meta`, -38 ps at SS) hang under the same upper levels, so those
-  stay. The slow clock pins hang on a forward-data clock gate (`ICGx1`) that drives them
-  directly, 16 um away; a larger gate there needs a kept-wire round. The clock edits of the first
-  two rounds are off (`ECO_CLOCK_EDITS=1` brings them back). The `axi_clk` port registers pass.
+- Timing. On R31 setup fails by 12.8 ps at SS on 7 endpoints (TNS -0.027 ns): the CSR's table
+  registers into the byte clock gates' enables and one table-write data bit. Their data paths
+  are SLVT, and so are the four clock cells of the table clock's branch; the round left the
+  cells further up, as each clocks port registers too or lies on the capturing side's path. The swaps-only round now tries such cells too and keeps a
+  swap only where every port register below stays within 39 ps of the mean (`ECO4_PORT_GUARD`,
+  `make eco5`). On R31's routed database that round (R32) swapped two more clock cells
+  (`clock_leaf_8`, `delaybuf_2_clk`) and its finish stage read +0.7 ps at SS and +4.1 ps of hold
+  at FF; its whole sign-off run had not ended at this revision. TT and FF setup, hold at every
+  corner and the `fwd_data` outputs pass on R31.
+- What closed R29's misses (the R31 record): until R30 the repair rounds estimated every net
+  and then read a SPEF without the edited nets, and a `read_spef` leaves every net that its
+  SPEF lacks with no parasitics at all, so each edited net counted no wire (R29: -1.5 ps
+  estimated, -59.2 ps signed). The rounds now merge the estimate into the extraction
+  (`flow/spef_merge.py`). The fourth round first swaps LVT cells on failing paths to their SLVT
+  twins, which keep outline, pins and wires, and judges them on the extraction (R29's
+  database: -59.4 to -37.3 ps); its setup repair then went to +0.3 ps estimated at 1.15 times
+  the platform's wire RC, and the route read -12.8 ps. The forward-data clock gate that drove
+  four clock pins directly is ICGx3 now, which also brought its 52 late port registers within
+  the limit; the route cleared the 37 nets with M2 or M3 wires in the notch keep-out and ended
+  with no violation.
 - Port delays: the SDC's port delays count from the register that `at_mean_arrival` picks when
   the SDC is read; the repair and finish stages read it before the extraction until R28, which
   put input paths 19 ps short in the finish stage's report (-64.9 ps against sign-off's -45.7 ps
