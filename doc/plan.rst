@@ -454,7 +454,9 @@ estimated and the route, clean, read -12.8 ps at SS on 7 endpoints; the forward-
 went to ICGx3, which put every port register within the limit (38.9 ps at FF) and every clock pin
 under 60 ps of slew at TT. A round of the swaps alone follows on the routed output (``eco5``,
 no routing); it also tries the clock cells above port registers, and keeps such a swap only
-where every port register below stays within 39 ps of the mean at SS and FF.
+where every port register below stays within 39 ps of the mean at SS and FF. On R31's routed
+output (R32) it swapped two clock cells above the CSR's table clock gate, and sign-off passed:
+setup +0.7 ps at SS, hold +4.2 ps at FF, port registers 38.9 ps at most.
 
 A relocation of output registers far from their ports (``flow/relocate.tcl``, with
 ``ECO_RELOCATE=1``) stays off: in its tries on R26's database (71 registers, 530 cells moved)

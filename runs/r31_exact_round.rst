@@ -150,3 +150,61 @@ file), clock skew between the domains PASS (-0.5 ps at SS, 27.0 ps at FF).
 
 Gatesim on R31's final netlist passed 24 of 24 items (its second run). The DRC deck on R31 had
 not ended when this record was written.
+
+R32 the swaps-only round with the port guard
+--------------------------------------------
+
+R32 is the swaps-only round (``make eco5``: ``ECO4_IN_STAGE=5_eco4 ECO4_OUT_STAGE=5_eco5
+ECO4_VT_ONLY=1 ECO4_PORT_GUARD=1``) on R31's routed ``5_eco4.odb``, from a worktree at 8ecc1c4,
+and the finish stage on its output. With the port guard the round also tries the clock cells
+above port registers, and keeps such a swap only where every port register below stays within
+39 ps of the mean at SS and FF:
+
+.. code-block:: text
+
+   routed database (5_eco4)
+     setup SS  wns -12.8  tns -101.0
+     hold FF   wns 4.1
+   data-path cells swapped to SLVT: 4 (0 undone for hold)
+   after the data-path swaps (extracted)
+     setup SS  wns -12.8  tns -27.4
+   clock cells above launching registers: 9 found, 9 tried, 2 swapped to SLVT: clock_leaf_8
+     delaybuf_2_clk
+   after the clock swaps (extracted)
+     setup SS  wns 0.7  tns 0.0
+     hold FF   wns 4.1
+   after the swaps: port registers -38.1 to 38.9 ps off the mean (SS and FF)
+   swaps only: database written with every wire kept
+
+The two cells lie above the CSR's table clock gate (``clock_leaf_8`` drives the gate;
+``delaybuf_2_clk`` drives ``clock_leaf_8``); the swap keeps every wire, so the figures are read on
+the routed database's own extraction. The finish stage read +0.7 ps setup at SS and +4.1 ps hold
+at FF. SLVT share: 3,899 of 84,141 cells (4.63%).
+
+Sign-off of R32
+~~~~~~~~~~~~~~~
+
+One whole run, ``signoff run signoff/ipse.toml --record -j 12``, from a worktree at 8ecc1c4 with
+``signoff/pending`` emptied (its commit 08bfbc7, beside the project's folder so that the lock was
+compared), on R32's build:
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage (99.53% lines, 99.01% branches), mutants (30 of 30,
+         18 of 20), gatesim (24 of 24), size, equiv, rtl, structure, crossings, placement,
+         macros, grid, routing (0 violations), power (139.1 mW), ir (VDD 1.82%, VSS 1.085%),
+         drc (258 rules, 0 violations), lvs, corners, parasitics, electrical, sdc, constrained,
+         exceptions, goals
+   PASS  slack        42 of 42 items: setup +0.7 ps at SS (u_reorder.tbl_done to
+         u_csr.tbl_wdata[81]), +78.4 ps at TT, +117.4 ps at FF; hold +9.9 ps at SS, +15.6 ps
+         at TT, +4.2 ps at FF (rx_data[334] to p0_key[14]), in both modes
+   PASS  clocks       port registers 38.1 ps at SS (p0_meta[49], early), 33.1 ps at TT, 38.9 ps
+         at FF (fwd_data[200], late), 0 of 3,202 over; clock-pin slew 55.4 ps at TT
+   N/A   frozen, antenna, rebuilt, levels, faults; record: 18 figures written to
+         runs/signoff.csv, not compared
+   SIGNOFF PASS ipse: 28 passed
+
+``runs/signoff.csv`` is that run's file, as written. The project's own checks on R32's final
+database: scan shift PASS (16 chains), four-state simulation PASS, SLVT share 4.63%, the
+floorplan and final-layout check PASS, clock skew between the domains PASS (-0.5 ps at SS,
+27.0 ps at FF).

@@ -323,3 +323,14 @@ beside this file.
      - 0
      - 12,982
      - ``r31_exact_round.rst``
+   * - R32
+     - 3281fb7
+     - the swaps-only round with the port guard (``eco5``) on R31's routed output, finish by
+       hand, one whole sign-off run with ``--record``: SIGNOFF PASS
+     - +0.7 (finish stage and sign-off, SS)
+     - 0
+     - +4.2 (sign-off, FF)
+     - none
+     - 0
+     - 12,982
+     - ``r31_exact_round.rst``

@@ -7,32 +7,30 @@ the AES-GCM cluster. Pass 2 takes the cluster's completions in any order, restor
 updates the replay window, builds the tunnel IPv4 and ESP headers and sends the beat on to
 forwarding. The block is one flat ASAP7 level, `ipse`, at 1.2 GHz, with 17 SRAM macros.
 
-![Routed layout](runs/images/r31_route.png)
+![Routed layout](runs/images/r32_route.png)
 
-The picture is the routed database of run R31, drawn from its GDS: signal metal M1 to M7 over the
+The picture is the routed database of run R32, drawn from its GDS: signal metal M1 to M7 over the
 L-shaped core, with the cipher cluster's notch to the northeast. The three policy ways stand in one
 row at the north face, the context and sequence banks surround the inner corner, and the counter
 banks and the completion buffer sit along the south and east faces.
 
-**This revision is not signed off.** The flow runs from RTL to GDS. The RTL is frozen as of
-3281fb7 (tag `rtl-freeze`; the plan's floorplan section gives the outline of record). R25 took
+**R32 is signed off.** `signoff run signoff/ipse.toml --record` on R32's database printed
+`SIGNOFF PASS ipse: 28 passed` (frozen, antenna, rebuilt, levels, faults and record not
+applicable; the run wrote `runs/signoff.csv`), with `signoff/pending` empty. The RTL is frozen as
+of 3281fb7 (tag `rtl-freeze`; the plan's floorplan section gives the outline of record). R25 took
 that RTL through routing; R26 and R27 are the repair stage's first two rounds on it (each routing
-the whole block again), R28 and R29 its third round twice, and R31 its fourth round and the
-swaps-only round after it on R29, all three keeping the routed wires. Sign-off on R31 (timing,
-logic, layout, decks and gatesim groups) passes hold at every corner, setup at TT and FF, the
-clocks check (port registers and clock-pin slew at every corner), routing, signal slew,
-capacitance and fanout, size, structure, placement, grid, crossings, equivalence with the
-synthesised netlist, macros, parasitics, corners, sdc, constraints and exceptions, RTL, power, IR
-drop and LVS. Setup at SS misses by 12.8 ps on 7 of 32,097 endpoints (R29: 59.2 ps on 388).
-`signoff/pending` lists each open item with its figure, and `runs/runs.rst` has a record of each
-run.
+the whole block again), R28 and R29 its third round twice, R31 its fourth round on R29 and R32
+the swaps-only round on R31's routed output, the last four keeping the routed wires. `make` runs
+each round once, from R25's routing on; the third round ran twice by hand (R28, R29), so the
+signed-off database is that sequence's, and `runs/` records each step. Setup at SS passes by
+0.7 ps and hold at FF by 4.2 ps. `runs/runs.rst` has a record of each run.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at sign-off, setup | slack 0 at SS, TT and FF | -12.8 ps at SS on 7 endpoints, TNS -0.027 ns (the CSR's table registers into the byte clock gates' enables and one table-write data bit); TT +78.4 ps, FF +117.2 ps; `fwd_data` outputs +16.7 ps at SS (R29: -59.2 ps on 388 endpoints; R28: -49.5 ps) | R31 |
-| core clock at sign-off, hold | slack 0 at every corner | +4.1 ps at FF, +11.7 ps at SS, +15.6 ps at TT, in both modes (R29: +10.1 ps at FF) | R31 |
+| core clock at sign-off, setup | slack 0 at SS, TT and FF | +0.7 ps at SS (`u_reorder.tbl_done` into the table-write data), +78.4 ps at TT, +117.4 ps at FF; outputs +30.4 ps at SS (R31: -12.8 ps on 7 endpoints; R29: -59.2 ps on 388) | R32 |
+| core clock at sign-off, hold | slack 0 at every corner | +4.2 ps at FF, +9.9 ps at SS, +15.6 ps at TT, in both modes | R32 |
 | core clock at placement | within about 5% (-42 ps) | WNS -38.3 ps, TNS -1.08 ns (ideal clocks, one placement) | R24 (3281fb7) |
 | pass-1 throughput | 496 per 1,000 cycles | 499.4 | bench `workload`, RTL of 3281fb7 |
 | pass-2 throughput | 496 per 1,000 cycles | 499.4 | bench `workload`, RTL of 3281fb7 |
@@ -40,18 +38,18 @@ run.
 | pass-2 latency | 7 cycles | 7 | bench `latency`, RTL of 3281fb7 |
 | utilization at floorplan | 52% | 51.99% over the L (W 193.32 um) | R25 |
 | cells | about 50,000 (ceiling 100,000) | 64,933 at synthesis (sign-off count) | R25 |
-| SLVT share | 28% of cells | 4.63% (3,897 of 84,141 cells) | R31 |
-| skew between `clk` and `axi_clk` | within 50 ps | -0.5 ps at SS, 27.0 ps at FF (mean register arrivals, sign-off parasitics) | R31 |
-| port registers against the mean arrival | 5% of the period (41.65 ps, `axi_clk` 83.3 ps) | `clk` 38.2 ps at SS (`p0_meta`, early), 33.0 ps at TT, 38.9 ps at FF (`fwd_data[200]`, late), all 3,202 within (R29: 45.8 ps at TT, 51.3 ps at FF); `axi_clk` within | R31 |
-| clock-pin slew at TT | 60 ps | 55.4 ps, every pin within (R29: 69.5 ps on 4 pins behind a forward-data clock gate, now ICGx3) | R31 |
-| signal slew at SS | 320 ps | every pin within its limit at every corner (R27: 331.3 ps, 9 pins over) | R28, R29, R31 |
-| static IR drop | 3% per rail | VDD 1.82%, VSS 1.085% | R31 |
-| DRC, LVS | clean | LVS clean and routing 0 violations (R31); the DRC deck clean on R29 (3,243 s at -j 3); its run on R31 had not ended at this revision | R29, R31 |
-| scan | 16 chains, every chain shifts | 16 chains of 941 or 942 flops (one lockup latch) shift through the final netlist | R31 |
-| power on the workload | reported | 139.1 mW (115.8 mW of it the SRAM macros); cell area 12,982 um2, 84,141 placed cells | R31 |
-| final netlist on the bench | every bench run passes | 24 of 24 items, on the synthesised and the final netlist | R31 (sign-off gatesim) |
-| coverage | 90% lines and branches | 99.53% lines, 99.01% branches | sign-off function checks, RTL of 3281fb7 |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off function checks, RTL of 3281fb7 |
+| SLVT share | 28% of cells | 4.63% (3,899 of 84,141 cells) | R32 |
+| skew between `clk` and `axi_clk` | within 50 ps | -0.5 ps at SS, 27.0 ps at FF (mean register arrivals, sign-off parasitics) | R32 |
+| port registers against the mean arrival | 5% of the period (41.65 ps, `axi_clk` 83.3 ps) | `clk` 38.1 ps at SS (`p0_meta`, early), 33.1 ps at TT, 38.9 ps at FF (`fwd_data[200]`, late), all 3,202 within (R29: 51.3 ps at FF, 52 over); `axi_clk` 8.1 ps at most | R32 |
+| clock-pin slew at TT | 60 ps | 55.4 ps, every pin within (R29: 69.5 ps on 4 pins behind a forward-data clock gate, now ICGx3) | R32 |
+| signal slew at SS | 320 ps | every pin within its limit at every corner | R32 |
+| static IR drop | 3% per rail | VDD 1.82%, VSS 1.085% | R32 |
+| DRC, LVS | clean | the DRC deck clean (258 rules), LVS clean, routing check 0 violations | R32 |
+| scan | 16 chains, every chain shifts | 16 chains of 941 or 942 flops (one lockup latch) shift through the final netlist | R32 |
+| power on the workload | reported | 139.1 mW (115.8 mW of it the SRAM macros); cell area 12,982 um2, 84,141 placed cells | R32 |
+| final netlist on the bench | every bench run passes | 24 of 24 items, on the synthesised and the final netlist | R32 (sign-off gatesim) |
+| coverage | 90% lines and branches | 99.53% lines, 99.01% branches | R32's sign-off run, RTL of 3281fb7 |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | R32's sign-off run, RTL of 3281fb7 |
 
 Figures name the run that made them; `runs/runs.rst` gives each run's commit.
 
@@ -88,21 +86,15 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 | `tests/cases/` | bad inputs on which each own check must fail |
 | `signoff/` | the sign-off configuration, the specification's locked limits, the pending list |
 | `doc/` | plan, interface, design review, protocol models |
-| `runs/` | the runs table and a record of each run that decided something |
+| `runs/` | the runs table and a record of each run that decided something; `runs/signoff.csv` holds the signed-off run's main figures, written by `signoff run --record` |
 
 ## Open items
 
-`signoff/pending` lists every sign-off item that is not met, with its figure. The main ones:
+`signoff/pending` is empty: no sign-off item is open. Notes:
 
-- Timing. On R31 setup fails by 12.8 ps at SS on 7 endpoints (TNS -0.027 ns): the CSR's table
-  registers into the byte clock gates' enables and one table-write data bit. Their data paths
-  are SLVT, and so are the four clock cells of the table clock's branch; the round left the
-  cells further up, as each clocks port registers too or lies on the capturing side's path. The swaps-only round now tries such cells too and keeps a
-  swap only where every port register below stays within 39 ps of the mean (`ECO4_PORT_GUARD`,
-  `make eco5`). On R31's routed database that round (R32) swapped two more clock cells
-  (`clock_leaf_8`, `delaybuf_2_clk`) and its finish stage read +0.7 ps at SS and +4.1 ps of hold
-  at FF; its whole sign-off run had not ended at this revision. TT and FF setup, hold at every
-  corner and the `fwd_data` outputs pass on R31.
+- Setup at SS passes by 0.7 ps and hold at FF by 4.2 ps, so a change that moves timing needs the
+  repair stage's last rounds again. The CSR's table registers into the byte clock gates' enables
+  and the table-write data bits are the closest setup paths.
 - What closed R29's misses (the R31 record): until R30 the repair rounds estimated every net
   and then read a SPEF without the edited nets, and a `read_spef` leaves every net that its
   SPEF lacks with no parasitics at all, so each edited net counted no wire (R29: -1.5 ps
@@ -113,7 +105,8 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
   the platform's wire RC, and the route read -12.8 ps. The forward-data clock gate that drove
   four clock pins directly is ICGx3 now, which also brought its 52 late port registers within
   the limit; the route cleared the 37 nets with M2 or M3 wires in the notch keep-out and ended
-  with no violation.
+  with no violation. The swaps-only round then swapped two clock cells above the CSR's table
+  clock gate, checking every port register below them (+0.7 ps).
 - Port delays: the SDC's port delays count from the register that `at_mean_arrival` picks when
   the SDC is read; the repair and finish stages read it before the extraction until R28, which
   put input paths 19 ps short in the finish stage's report (-64.9 ps against sign-off's -45.7 ps
@@ -132,6 +125,5 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
   did not decide it.
 - Writing an SA's sequence word through tables 2 and 3 in turn gives an undefined word, because
   each pass keeps its own forward register; the interface note says so.
-- The whole sign-off run with `--record` (runs/signoff.csv) waits for a database that passes.
 
 The design has one level, so there is no flat-timing script across a hierarchy.
