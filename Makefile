@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := finish
 
 include flow/flow.mk
+include eco/eco.mk
 include tb/bench.mk
 include model/protocol/model.mk
 
@@ -9,21 +10,24 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci signoff function-ci
 
 # CI
-# Function checks on the sources, then the flow through global placement with
-# its own checks, the early sign-off on the placed database and the floorplan
-# and scan targets.
-function-ci:
+# Function checks on the sources of both revisions, then the flow through
+# global placement with its own checks, the early sign-off on the placed
+# database and the floorplan and scan targets.
+function-ci: eco-src
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_eco
 
 ci: function-ci place check-floorplan signoff-early scan-shift-placed check-cases
 
 # SIGN-OFF
-# Every level from a clean build to GDS, then every check of the command and
-# the project's own scripts.
-signoff: finish
+# Every level from a clean build to GDS, the ECO revision included, then
+# every check of the command and the project's own scripts on both.
+signoff: finish eco-finish
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --out $(SIGNOFF_OUT)/$(DESIGN)_eco || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # OWN CHECKS
