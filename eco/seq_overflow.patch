@@ -49,7 +49,7 @@ diff -ru a/rtl/ipse_sa.sv b/rtl/ipse_sa.sv
  
    localparam int DESC_WIDTH     = 157;               // descriptor bits [255:99]
    localparam int DESC_OPERATION = DESC_WIDTH - 9;    // descriptor bit 247
-@@ -319,6 +320,14 @@
+@@ -319,6 +320,18 @@
    assign base_count = p4_fwd_hit ? fwd_count : bank_count;
    assign advance    = p4_outbound & ctx_valid & ~ctx_inbound;
  
@@ -57,23 +57,27 @@ diff -ru a/rtl/ipse_sa.sv b/rtl/ipse_sa.sv
 +  // With ESN clear, the packet after the count 2^32 - 1 leaves as an
 +  // exception and the count holds. The forward entry is dropped and the
 +  // write-back skipped, as for an invalid SA, so the bank keeps the count.
++  // Only the reason needs sa_invalid, the latest input: an invalid SA's
++  // packet drops the entry and skips the write-back anyway.
++  logic count_at_top;
 +  logic seq_overflow;
 +
-+  assign seq_overflow = p4_outbound & ~sa_invalid & ~ctx_esn & (&base_count[31:0]);
++  assign count_at_top = p4_outbound & ~ctx_esn & (&base_count[31:0]);
++  assign seq_overflow = count_at_top & ~sa_invalid;
 +
    // Only the carries between bytes come from the sources: each source's
    // all-ones flag per byte is picked late, and the carries inside a byte
    // run on the merged word, which is ready by then.
-@@ -366,7 +375,7 @@
+@@ -366,7 +379,7 @@
      if (!rst_n) begin
        fwd_valid <= 1'b0;
      end else if (fwd_load) begin
 -      fwd_valid <= p4_seq_write | advance;
-+      fwd_valid <= (p4_seq_write | advance) & ~seq_overflow;
++      fwd_valid <= (p4_seq_write | advance) & ~count_at_top;
      end else if (odd_go & p4_valid & fwd_drop) begin
        fwd_valid <= 1'b0;
      end
-@@ -533,7 +542,8 @@
+@@ -533,7 +546,8 @@
    assign high_down   = ctx_esn & picked_check[0];
  
    // P5 REGISTER
@@ -83,17 +87,17 @@ diff -ru a/rtl/ipse_sa.sv b/rtl/ipse_sa.sv
    logic [1:0]  p5_source_pass [WORDS];   // {without ESN, with ESN} for each source word
    logic [4:0]  p5_pick;
    logic        p5_esn;
-@@ -553,7 +563,8 @@
+@@ -553,7 +567,8 @@
    );
  
    always_ff @(posedge p5_clk) begin
 -    p5_sa_invalid  <= sa_invalid;
-+    p5_sa_invalid  <= sa_invalid | seq_overflow;
++    p5_sa_invalid  <= sa_invalid | count_at_top;
 +    p5_seq_overflow <= seq_overflow;
      p5_pick        <= seq_pick;
      p5_esn         <= ctx_esn;
      p5_gen         <= ctx_rdata[12:11];
-@@ -606,8 +617,12 @@
+@@ -606,8 +621,12 @@
  
    assign packet = p4_valid & ~p4_pseudo;
  

@@ -8,10 +8,11 @@
 #   fwd_full     = &fwd_count[31:0]        (the forward register's QN, low)
 #   bank_full    = &bank_count[31:0]       (the merged bank word)
 #   base_full    = p4_fwd_hit ? fwd_full : bank_full
-#   seq_overflow = base_full & p4_outbound & ~sa_invalid & ~ctx_esn
-#   p5_sa_invalid    D = sa_invalid | (base_full & p4_outbound & ~ctx_esn)
+#   count_at_top = base_full & p4_outbound & ~ctx_esn
+#   seq_overflow = count_at_top & ~sa_invalid
+#   p5_sa_invalid    D = sa_invalid | count_at_top
 #   p5_seq_overflow  D = seq_overflow
-#   fwd_valid        D = old D & ~(seq_overflow & fwd_load)
+#   fwd_valid        D = old D & ~(count_at_top & fwd_load)
 #   reason             = p5_seq_overflow ? 10 : old reason
 source [file dirname [info script]]/load.tcl
 set base_db [expr {[info exists ::env(ECO_BASE_DB)] ? $::env(ECO_BASE_DB) : "$root/build/$design/6_final.odb"}]
@@ -92,7 +93,7 @@ set added {}
 proc cell {name master args} {
   set found [$::db findMaster ${master}_ASAP7_75t_L]
   if {$found eq "NULL"} { error "seq_overflow: no master $master" }
-  set inst [odb::dbInst_create $::block $found $name]
+  set inst [odb::dbInst_create $::block $found ${name}_cell]
   foreach {pin net} $args { [$inst findITerm $pin] connect $net }
   lappend ::added $inst
   return $inst
@@ -137,22 +138,20 @@ cell seq_overflow_fwd_hit INVx1 A $fwd_hit_n Y $fwd_hit
 set base_full [wire seq_overflow_base_full]
 cell seq_overflow_base_full AO22x1 A1 $fwd_hit A2 $fwd_full B1 $fwd_hit_n B2 $bank_full Y $base_full
 
-# Overflow, and the invalid flag that drops the write-back and the tag.
-# sa_invalid | (full & outbound & ~esn) equals sa_invalid | seq_overflow and
-# keeps sa_invalid, the latest input, to one gate.
+# Count at the top, overflow and the invalid flag. sa_invalid, the latest
+# input, meets one gate before either P5 flop.
 set outbound_plain [wire seq_overflow_outbound]
 cell seq_overflow_outbound NOR2x1 A $outbound_n B $ctx_esn Y $outbound_plain
-set full_outbound [wire seq_overflow_full_outbound]
-cell seq_overflow_full_outbound AND2x2 A $base_full B $outbound_plain Y $full_outbound
+set top_n [wire seq_overflow_top_n]
+cell seq_overflow_top_n NAND2x1 A $base_full B $outbound_plain Y $top_n
+set overflow [wire u_sa.seq_overflow]
+cell seq_overflow NOR2x1 A $top_n B $sa_invalid Y $overflow
+set count_at_top [wire u_sa.count_at_top]
+cell seq_overflow_top INVx1 A $top_n Y $count_at_top
 set invalid_next [wire seq_overflow_invalid_next]
-cell seq_overflow_invalid_next OR2x2 A $sa_invalid B $full_outbound Y $invalid_next
+cell seq_overflow_invalid_next OR2x2 A $sa_invalid B $count_at_top Y $invalid_next
 [$invalid_flop findITerm D] disconnect
 [$invalid_flop findITerm D] connect $invalid_next
-
-set valid_sa [wire seq_overflow_valid_sa]
-cell seq_overflow_valid_sa NOR3x1 A $outbound_n B $ctx_esn C $sa_invalid Y $valid_sa
-set overflow [wire u_sa.seq_overflow]
-cell seq_overflow_and AND2x2 A $base_full B $valid_sa Y $overflow
 
 # P5 flop: on the clock leaf and scan enable of p5_sa_invalid, and ahead of
 # it in its chain
@@ -171,7 +170,7 @@ lappend added $overflow_flop
 
 # Forward entry dropped
 set valid_keep [wire seq_overflow_valid_keep]
-cell seq_overflow_valid_keep NAND2x1 A $overflow B $fwd_load Y $valid_keep
+cell seq_overflow_valid_keep NAND2x1 A $count_at_top B $fwd_load Y $valid_keep
 set valid_old [pin_net $valid_flop D]
 set valid_next [wire seq_overflow_valid_next]
 cell seq_overflow_valid_next AND2x2 A $valid_old B $valid_keep Y $valid_next
@@ -322,7 +321,7 @@ set_case_analysis 0 [get_ports scan_en]
 say "setup SS wns [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 1] ps"
 say "hold FF wns [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 1] ps"
 sta::redirect_string_begin
-report_checks -through $overflow -path_delay max -digits 1
+report_checks -through [get_nets u_sa.seq_overflow] -path_delay max -digits 1
 report_checks -to [get_pins {u_sa.p5_sa_invalid$_DFF_P_/D}] -path_delay max -digits 1
 report_checks -to [get_pins {u_sa.fwd_valid$_SDFFE_PN0P_/D}] -path_delay max -digits 1
 report_checks -to [get_pins {u_sa.p5_seq_overflow$_DFF_P_/D}] -path_delay min -digits 1
