@@ -64,15 +64,15 @@ names too (``u_sa.sa_invalid``, ``u_sa.reason``, ``p1_seq_rdata``, ``p1_ctx_rdat
    * - forward word's low half all ones
      - 10 OR4, 1 NOR2
      - QN of ``u_sa.seq_wr_data[95:64]`` (``fwd_count``)
-   * - bank word's low half all ones
-     - 10 AND4, 1 AND2
+   * - bank word's low half all ones, in two halves
+     - 16 NAND2, 8 NOR2, 4 NAND2, 2 NOR2
      - ``p1_seq_rdata[95:64]``
-   * - word picked by the forward hit
-     - 1 INV, 1 AO22
-     - QN of ``u_sa.p4_fwd_hit``
-   * - ``count_at_top``, ``seq_overflow`` and the invalid flag
-     - 2 NOR2, 1 NAND2, 1 INV, 1 OR2
-     - QN of ``u_sa.p4_outbound``, ``u_sa.sa_invalid``, ``p1_ctx_rdata[13]``
+   * - ``count_at_top``, from the word that the forward hit picks
+     - 2 INV, 2 NAND3, 2 NOR2, 1 AND2
+     - QN of ``u_sa.p4_fwd_hit`` and ``u_sa.p4_outbound``, ``p1_ctx_rdata[13]`` (``ctx_esn``)
+   * - ``seq_overflow`` and the invalid flag
+     - 1 NOR3, 1 OR2
+     - ``u_sa.sa_invalid``
    * - ``u_sa.p5_seq_overflow``
      - 1 SDFHx1
      - P5 clock leaf and scan enable of ``u_sa.p5_sa_invalid``
@@ -83,10 +83,14 @@ names too (``u_sa.sa_invalid``, ``u_sa.reason``, ``p1_seq_rdata``, ``p1_ctx_rdat
      - 1 INV, 2 OR2, 2 AND2
      - the old drivers of ``u_sa.reason[3:0]``, which move to new nets
 
-That is 37 cells, one of them a flop, against the 250 instances that the revision may add or move.
-``sa_invalid`` arrives at about 1.2 ns at SS and meets one gate (OR2 or NOR2) before each P5 flop.
-A first version took the forward entry's drop from ``seq_overflow`` and missed setup at
-``fwd_valid`` by 35 ps (R33).
+That is 58 cells, one of them a flop, against the 250 instances that the revision may add or move.
+The late inputs decide the structure. ``sa_invalid`` arrives at about 1.2 ns at SS and
+``ctx_esn`` at about 1.05 ns, both from the context banks, and each meets the last gate before the
+P5 flops. The merged bank word arrives at about 0.97 ns, and a tree of two-input gates takes it to
+``count_at_top`` in seven levels. A first version took the forward entry's drop
+from ``seq_overflow`` and missed setup at ``fwd_valid`` by 35 ps (R33). With ``count_at_top`` and
+an AND4 tree on the bank word, the miss was 31 ps, all of it in the tree (R34). With the NAND2
+and NOR2 tree, ``ctx_esn`` still passed four gates before the drop and missed by 22 ps (R35).
 
 Layout
 ------

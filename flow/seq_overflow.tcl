@@ -7,8 +7,7 @@
 #
 #   fwd_full     = &fwd_count[31:0]        (the forward register's QN, low)
 #   bank_full    = &bank_count[31:0]       (the merged bank word)
-#   base_full    = p4_fwd_hit ? fwd_full : bank_full
-#   count_at_top = base_full & p4_outbound & ~ctx_esn
+#   count_at_top = (p4_fwd_hit ? fwd_full : bank_full) & p4_outbound & ~ctx_esn
 #   seq_overflow = count_at_top & ~sa_invalid
 #   p5_sa_invalid    D = sa_invalid | count_at_top
 #   p5_seq_overflow  D = seq_overflow
@@ -116,38 +115,45 @@ cell seq_overflow_fwd_half1 OR4x1 A [lindex $groups 4] B [lindex $groups 5] C [l
 set fwd_full [wire seq_overflow_fwd_full]
 cell seq_overflow_fwd_full NOR2x1 A $half0 B $half1 Y $fwd_full
 
-# Low half of the bank word: every bit high
-set groups {}
-for {set group 0} {$group < 8} {incr group} {
-  set net [wire seq_overflow_bank_all$group]
-  cell seq_overflow_bank_and$group AND4x1 {*}[concat {*}[lmap pin {A B C D} bit {0 1 2 3} {
-    list $pin [lindex $bank_count [expr {4 * $group + $bit}]]
-  }]] Y $net
-  lappend groups $net
+# Low half of the bank word: every bit high. The word comes late from the
+# banks' read merge, so it passes a tree of two-input NAND and NOR gates
+# (R33's AND4 tree left setup at fwd_valid 31 ps short).
+set level $bank_count
+set depth 0
+foreach master {NAND2x1 NOR2x1 NAND2x1 NOR2x1} {
+  set next {}
+  foreach {first second} $level {
+    set net [wire seq_overflow_bank_${depth}_[llength $next]]
+    cell seq_overflow_bank_${depth}_[llength $next] $master A $first B $second Y $net
+    lappend next $net
+  }
+  set level $next
+  incr depth
 }
-set half0 [wire seq_overflow_bank_half0]
-set half1 [wire seq_overflow_bank_half1]
-cell seq_overflow_bank_half0 AND4x1 A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] D [lindex $groups 3] Y $half0
-cell seq_overflow_bank_half1 AND4x1 A [lindex $groups 4] B [lindex $groups 5] C [lindex $groups 6] D [lindex $groups 7] Y $half1
-set bank_full [wire seq_overflow_bank_full]
-cell seq_overflow_bank_full AND2x2 A $half0 B $half1 Y $bank_full
+lassign $level bank_half0 bank_half1
 
-# Count picked as P5 picks it
+# Count at the top of its low half for an outbound SA without ESN, from the
+# forward register on a forward hit and from the bank otherwise. ctx_esn
+# comes from the context banks and sa_invalid after it (R34 and R35), so
+# both meet the last gate before each flop.
 set fwd_hit [wire seq_overflow_fwd_hit]
 cell seq_overflow_fwd_hit INVx1 A $fwd_hit_n Y $fwd_hit
-set base_full [wire seq_overflow_base_full]
-cell seq_overflow_base_full AO22x1 A1 $fwd_hit A2 $fwd_full B1 $fwd_hit_n B2 $bank_full Y $base_full
-
-# Count at the top, overflow and the invalid flag. sa_invalid, the latest
-# input, meets one gate before either P5 flop.
-set outbound_plain [wire seq_overflow_outbound]
-cell seq_overflow_outbound NOR2x1 A $outbound_n B $ctx_esn Y $outbound_plain
-set top_n [wire seq_overflow_top_n]
-cell seq_overflow_top_n NAND2x1 A $base_full B $outbound_plain Y $top_n
-set overflow [wire u_sa.seq_overflow]
-cell seq_overflow NOR2x1 A $top_n B $sa_invalid Y $overflow
+set outbound [wire seq_overflow_outbound]
+cell seq_overflow_outbound INVx1 A $outbound_n Y $outbound
+set fwd_term_n [wire seq_overflow_fwd_term_n]
+cell seq_overflow_fwd_term_n NAND3x1 A $fwd_full B $fwd_hit C $outbound Y $fwd_term_n
+set bank_pick [wire seq_overflow_bank_pick]
+cell seq_overflow_bank_pick NOR2x1 A $outbound_n B $fwd_hit Y $bank_pick
+set bank_term_n [wire seq_overflow_bank_term_n]
+cell seq_overflow_bank_term_n NAND3x1 A $bank_half0 B $bank_half1 C $bank_pick Y $bank_term_n
+set full_n [wire seq_overflow_full_n]
+cell seq_overflow_full_n AND2x2 A $fwd_term_n B $bank_term_n Y $full_n
 set count_at_top [wire u_sa.count_at_top]
-cell seq_overflow_top INVx1 A $top_n Y $count_at_top
+cell seq_overflow_top NOR2x1 A $full_n B $ctx_esn Y $count_at_top
+
+# Overflow and the invalid flag
+set overflow [wire u_sa.seq_overflow]
+cell seq_overflow NOR3x1 A $full_n B $ctx_esn C $sa_invalid Y $overflow
 set invalid_next [wire seq_overflow_invalid_next]
 cell seq_overflow_invalid_next OR2x2 A $sa_invalid B $count_at_top Y $invalid_next
 [$invalid_flop findITerm D] disconnect

@@ -1,0 +1,62 @@
+R33 to R35: the sequence overflow ECO on R32
+============================================
+
+The ECO stage (``flow/seq_overflow.tcl``) ran three times on R32's final database, each time with
+the RTL patch of its commit, at eight threads. Each run added its cells, legalized them with every
+old cell locked, rerouted the touched nets with every other wire kept and reported timing on the
+platform extraction, which was within 0.2 ps of sign-off on R29 and R32.
+
+R33: overflow into the forward entry's drop
+-------------------------------------------
+
+The first netlist change (37 cells) took the drop of the forward entry from ``seq_overflow``,
+which includes ``sa_invalid``. It routed with no violation and missed setup at ``fwd_valid``:
+
+.. code-block:: text
+
+   1195.0 ^ _107390_/Y (AO21x1_ASAP7_75t_L)           sa_invalid
+   1218.8 v seq_overflow_valid_sa/Y (NOR3x1_ASAP7_75t_L)
+   1261.0 v seq_overflow_and/Y (AND2x2_ASAP7_75t_L)
+   1280.4 ^ seq_overflow_valid_keep/Y (NAND2x1_ASAP7_75t_L)
+   1306.5 ^ seq_overflow_valid_next/Y (AND2x2_ASAP7_75t_L)
+          -35.1   slack (VIOLATED)
+
+``sa_invalid`` comes from the context banks at 1.19 ns, later than the 1.14 ns read off R32 before
+the change, because it now has three loads. Its SPEF also lost every pin of the new cells
+(STA-1652, ``pin seq_overflow_valid_keep:18 not found``): each new cell had its output net's
+name, and the SPEF name map gave both the same index.
+
+Fix: an invalid SA's packet drops the forward entry and skips the write-back anyway, so the drop
+and the invalid flag take ``count_at_top``, which leaves out ``sa_invalid`` (RTL patch changed to
+match), and only the reason's flop takes ``sa_invalid``, through one NOR2. Cells are named apart
+from their nets.
+
+R34: the bank word's AND4 tree
+------------------------------
+
+With ``count_at_top`` the ``sa_invalid`` paths met (``p5_seq_overflow`` +20.7 ps), and the bank
+word became the late input:
+
+.. code-block:: text
+
+    969.9 ^ _064456_/Y (OR3x1_ASAP7_75t_L)             p1_seq_rdata[81]
+   1033.4 ^ seq_overflow_bank_and4_cell/Y (AND4x1_ASAP7_75t_L)
+   1088.2 ^ seq_overflow_bank_half1_cell/Y (AND4x1_ASAP7_75t_L)
+   1124.6 ^ seq_overflow_bank_full_cell/Y (AND2x2_ASAP7_75t_L)
+   1167.0 ^ seq_overflow_base_full_cell/Y (AO22x1_ASAP7_75t_L)
+   1190.4 v seq_overflow_top_n_cell/Y (NAND2x1_ASAP7_75t_L)
+   1226.1 ^ seq_overflow_top_cell/Y (INVx1_ASAP7_75t_L)
+   1243.1 v seq_overflow_valid_keep_cell/Y (NAND2x1_ASAP7_75t_L)
+   1275.5 v seq_overflow_valid_next_cell/Y (AND2x2_ASAP7_75t_L)
+          -31.0   slack (VIOLATED)                      fwd_valid; p5_sa_invalid -1.5
+
+The AND4 and AND2 gates took 155 ps and the word pick after them 42 ps. The platform bars the
+fast NAND4 and NOR4 sizes (``*xp*``), so the tree used AND4x1.
+
+Fix: the bank word passes four levels of NAND2 and NOR2 to two halves, and the halves meet the
+word pick and the outbound term in one NAND3 (58 cells in all).
+
+R35
+---
+
+RESULT

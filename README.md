@@ -25,6 +25,12 @@ each round once, from R25's routing on; the third round ran twice by hand (R28, 
 signed-off database is that sequence's, and `runs/` records each step. Setup at SS passes by
 0.7 ps and hold at FF by 4.2 ps. `runs/runs.rst` has a record of each run.
 
+**ECO revision.** The second customer's revision sends an outbound packet of an SA without extended
+sequence numbers whose counter is at 2^32 - 1 to the exception path with reason code 10
+(`SEQ_OVERFLOW`), and holds the counter. It is built as an ECO on the base's final database
+(`doc/eco.rst`): the RTL and bench changes are patches in `eco/`, and `flow/seq_overflow.tcl` adds
+37 cells, one of them a flop, with no old cell moved and the clock tree kept. ECO_STATUS
+
 ## Targets
 
 | target | specification | measured | run |
@@ -50,7 +56,8 @@ signed-off database is that sequence's, and `runs/` records each step. Setup at 
 | final netlist on the bench | every bench run passes | 24 of 24 items, on the synthesised and the final netlist | R32 (sign-off gatesim) |
 | coverage | 90% lines and branches | 99.53% lines, 99.01% branches | R32's sign-off run, RTL of 3281fb7 |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | R32's sign-off run, RTL of 3281fb7 |
-
+| ECO size | at most 250 instances added or moved | ECO_SIZE | R34 |
+ECO_ROWS
 Figures name the run that made them; `runs/runs.rst` gives each run's commit.
 
 ## Use
@@ -63,12 +70,13 @@ committed files.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants; the flow through global placement with its stage checks; the floorplan and scan check; the early sign-off on the placed database; the scan shift through every chain of the placed database; every own check on its bad input |
+| `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants on both revisions; the flow through global placement with its stage checks; the floorplan and scan check; the early sign-off on the placed database; the scan shift through every chain of the placed database; every own check on its bad input |
 | `make bench` | every testbench run of `design.json` in Verilator |
 | `make xcheck` | the four-state check of the control outputs after reset (Icarus) |
 | `make model` | the two protocol models (Rumur), outside CI |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `finish` | one flow stage each, with a checkpoint in `build/ipse/`; a stage reruns when the content of its inputs changes; `eco` to `eco5` are the rounds of the repair stage on the routed database (the first two route the whole block again, the rest keep the wires; each extracts its input in a session of its own; `eco4` makes the Vt swaps that keep every wire first and judges them on the extraction, and fails on any route violation; `eco5` makes those swaps again on `eco4`'s routed output, with no routing) |
 | `make signoff` | the whole flow, `signoff run signoff/ipse.toml`, then the own checks (`make own-checks`: four-state check, scan shift, SLVT share, floorplan and pin targets on the final database, clock skew between the domains) |
+| `make eco-src`, `eco-synth`, `eco-seq`, `eco-finish` | the ECO revision: the patches of `eco/` applied to a copy in `build/eco/src`, its synthesis, the ECO stage on `build/ipse/6_final.odb` and its finish in `build/ipse_eco/`; `make signoff` runs them, `signoff/ipse_eco.toml` and the own checks on the revision (`make eco-own-checks`) |
 | `make views` | the hand-off views from the final database: Liberty and SPEF per corner, abstract LEF, SDC; `make finish` writes the GDS, DEF and netlist |
 
 CI is `.ci/run`, which runs `make ci` on a clean checkout.
@@ -84,7 +92,8 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 | `flow/`, `Makefile` | synthesis and the OpenROAD stages, one script each |
 | `scripts/` | the project's own checks (floorplan and scan targets, SLVT share, scan shift, clock trees) and the generator of the IR-drop feed points |
 | `tests/cases/` | bad inputs on which each own check must fail |
-| `signoff/` | the sign-off configuration, the specification's locked limits, the pending list |
+| `signoff/` | the sign-off configurations of the base and the ECO revision, their shared settings, the specification's locked limits, the pending list |
+| `eco/` | the ECO revision's RTL and bench changes as patches, and its make rules |
 | `doc/` | plan, interface, design review, protocol models |
 | `runs/` | the runs table and a record of each run that decided something; `runs/signoff.csv` holds the signed-off run's main figures, written by `signoff run --record` |
 
