@@ -68,10 +68,10 @@ names too (``u_sa.sa_invalid``, ``u_sa.reason``, ``p1_seq_rdata``, ``p1_ctx_rdat
      - 16 NAND2, 8 NOR2, 4 NAND2, 2 NOR2
      - ``p1_seq_rdata[95:64]``
    * - ``count_at_top``, from the word that the forward hit picks
-     - 2 INV, 2 NAND3, 2 NOR2, 1 AND2
+     - 1 INV, 1 NOR2, 2 NAND3, 1 NAND2, 2 AND2
      - QN of ``u_sa.p4_fwd_hit`` and ``u_sa.p4_outbound``, ``p1_ctx_rdata[13]`` (``ctx_esn``)
    * - ``seq_overflow`` and the invalid flag
-     - 1 NOR3, 1 OR2
+     - 1 NOR2, 1 OR2
      - ``u_sa.sa_invalid``
    * - ``u_sa.p5_seq_overflow``
      - 1 SDFHx1
@@ -84,13 +84,24 @@ names too (``u_sa.sa_invalid``, ``u_sa.reason``, ``p1_seq_rdata``, ``p1_ctx_rdat
      - the old drivers of ``u_sa.reason[3:0]``, which move to new nets
 
 That is 58 cells, one of them a flop, against the 250 instances that the revision may add or move.
-The late inputs decide the structure. ``sa_invalid`` arrives at about 1.2 ns at SS and
-``ctx_esn`` at about 1.05 ns, both from the context banks, and each meets the last gate before the
-P5 flops. The merged bank word arrives at about 0.97 ns, and a tree of two-input gates takes it to
-``count_at_top`` in seven levels. A first version took the forward entry's drop
+The late inputs decide the structure. ``sa_invalid`` arrives at about 1.2 ns at SS and meets one
+gate before each P5 flop. The merged bank word arrives at about 0.97 ns, and a tree of two-input
+gates takes it to its halves in four levels. A first version took the forward entry's drop
 from ``seq_overflow`` and missed setup at ``fwd_valid`` by 35 ps (R33). With ``count_at_top`` and
 an AND4 tree on the bank word, the miss was 31 ps, all of it in the tree (R34). With the NAND2
-and NOR2 tree, ``ctx_esn`` still passed four gates before the drop and missed by 22 ps (R35).
+and NOR2 tree, ``ctx_esn`` (about 1.05 ns) still passed four gates before the drop and missed by
+22.2 ps (R35), the best of the four runs, and the stage's script is R35's. Moving ``ctx_esn`` to the
+last gate made it worse, -76.3 ps, since the tree's gates then drove longer wires (R36).
+
+Status
+------
+
+The revision is not signed off. Setup at SS misses by 22.2 ps at ``u_sa.fwd_valid`` in the ECO
+stage's own extraction (R35), and no run of ``signoff run signoff/ipse_eco.toml`` on a routed ECO
+database has been made. Its function checks pass on the changed sources (design, bench,
+coverage, mutants). The next step is a sized or SLVT form of the drop's last four gates, or
+taking the drop from the forward register's next count, judged at global route before the
+detailed route.
 
 Layout
 ------

@@ -133,27 +133,26 @@ foreach master {NAND2x1 NOR2x1 NAND2x1 NOR2x1} {
 lassign $level bank_half0 bank_half1
 
 # Count at the top of its low half for an outbound SA without ESN, from the
-# forward register on a forward hit and from the bank otherwise. ctx_esn
-# comes from the context banks and sa_invalid after it (R34 and R35), so
-# both meet the last gate before each flop.
+# forward register on a forward hit and from the bank otherwise
 set fwd_hit [wire seq_overflow_fwd_hit]
 cell seq_overflow_fwd_hit INVx1 A $fwd_hit_n Y $fwd_hit
-set outbound [wire seq_overflow_outbound]
-cell seq_overflow_outbound INVx1 A $outbound_n Y $outbound
-set fwd_term_n [wire seq_overflow_fwd_term_n]
-cell seq_overflow_fwd_term_n NAND3x1 A $fwd_full B $fwd_hit C $outbound Y $fwd_term_n
+set outbound_plain [wire seq_overflow_outbound]
+cell seq_overflow_outbound NOR2x1 A $outbound_n B $ctx_esn Y $outbound_plain
+set fwd_top_n [wire seq_overflow_fwd_top_n]
+cell seq_overflow_fwd_top_n NAND3x1 A $fwd_full B $fwd_hit C $outbound_plain Y $fwd_top_n
 set bank_pick [wire seq_overflow_bank_pick]
-cell seq_overflow_bank_pick NOR2x1 A $outbound_n B $fwd_hit Y $bank_pick
-set bank_term_n [wire seq_overflow_bank_term_n]
-cell seq_overflow_bank_term_n NAND3x1 A $bank_half0 B $bank_half1 C $bank_pick Y $bank_term_n
-set full_n [wire seq_overflow_full_n]
-cell seq_overflow_full_n AND2x2 A $fwd_term_n B $bank_term_n Y $full_n
+cell seq_overflow_bank_pick AND2x2 A $fwd_hit_n B $outbound_plain Y $bank_pick
+set bank_top_n [wire seq_overflow_bank_top_n]
+cell seq_overflow_bank_top_n NAND3x1 A $bank_half0 B $bank_half1 C $bank_pick Y $bank_top_n
 set count_at_top [wire u_sa.count_at_top]
-cell seq_overflow_top NOR2x1 A $full_n B $ctx_esn Y $count_at_top
+cell seq_overflow_top NAND2x1 A $fwd_top_n B $bank_top_n Y $count_at_top
+set top_n [wire seq_overflow_top_n]
+cell seq_overflow_top_n AND2x2 A $fwd_top_n B $bank_top_n Y $top_n
 
-# Overflow and the invalid flag
+# Overflow and the invalid flag: sa_invalid, the latest input, meets one
+# gate before either P5 flop
 set overflow [wire u_sa.seq_overflow]
-cell seq_overflow NOR3x1 A $full_n B $ctx_esn C $sa_invalid Y $overflow
+cell seq_overflow NOR2x1 A $top_n B $sa_invalid Y $overflow
 set invalid_next [wire seq_overflow_invalid_next]
 cell seq_overflow_invalid_next OR2x2 A $sa_invalid B $count_at_top Y $invalid_next
 [$invalid_flop findITerm D] disconnect

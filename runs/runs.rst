@@ -334,3 +334,43 @@ beside this file.
      - 0
      - 12,982
      - ``r31_exact_round.rst``
+   * - R33
+     - 3281fb7 with the ECO patch
+     - the ECO stage on R32's final database (first netlist change): 37 cells, routed
+     - -35.1 (ECO stage's extraction, SS)
+     -
+     - +4.1 (FF)
+     - none
+     - 0
+     - as R32 plus the new cells
+     - ``r33_seq_overflow_eco.rst``
+   * - R34
+     - 3281fb7 with the ECO patch
+     - the ECO stage on R32's final database (count_at_top, AND4 tree): 37 cells, routed
+     - -31.0 (ECO stage's extraction, SS)
+     -
+     - +4.1 (FF)
+     - none
+     - 0
+     - as R32 plus the new cells
+     - ``r33_seq_overflow_eco.rst``
+   * - R35
+     - 3281fb7 with the ECO patch
+     - the ECO stage on R32's final database (NAND2/NOR2 tree; the stage's script): 58 cells, routed
+     - -22.2 (ECO stage's extraction, SS)
+     -
+     - +4.1 (FF)
+     - none
+     - 0
+     - as R32 plus the new cells
+     - ``r33_seq_overflow_eco.rst``
+   * - R36
+     - 3281fb7 with the ECO patch
+     - the ECO stage on R32's final database (ctx_esn at the last gate): 58 cells, routed
+     - -76.3 (ECO stage's extraction, SS)
+     -
+     - +4.1 (FF)
+     - none
+     - 0
+     - as R32 plus the new cells
+     - ``r33_seq_overflow_eco.rst``

@@ -29,7 +29,10 @@ signed-off database is that sequence's, and `runs/` records each step. Setup at 
 sequence numbers whose counter is at 2^32 - 1 to the exception path with reason code 10
 (`SEQ_OVERFLOW`), and holds the counter. It is built as an ECO on the base's final database
 (`doc/eco.rst`): the RTL and bench changes are patches in `eco/`, and `flow/seq_overflow.tcl` adds
-37 cells, one of them a flop, with no old cell moved and the clock tree kept. ECO_STATUS
+58 cells, one of them a flop, with no old cell moved and the clock tree kept. **The ECO revision
+is not signed off:** its function checks pass on the changed sources, but setup at SS misses by
+22.2 ps at `u_sa.fwd_valid` in the ECO stage's own extraction (R35, the best of four runs, R33 to
+R36), and no sign-off run of `signoff/ipse_eco.toml` was made; `signoff/pending` lists it.
 
 ## Targets
 
@@ -56,8 +59,9 @@ sequence numbers whose counter is at 2^32 - 1 to the exception path with reason 
 | final netlist on the bench | every bench run passes | 24 of 24 items, on the synthesised and the final netlist | R32 (sign-off gatesim) |
 | coverage | 90% lines and branches | 99.53% lines, 99.01% branches | R32's sign-off run, RTL of 3281fb7 |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | R32's sign-off run, RTL of 3281fb7 |
-| ECO size | at most 250 instances added or moved | ECO_SIZE | R34 |
-ECO_ROWS
+| ECO size | at most 250 instances added or moved | 58 added, 0 moved (ECO stage's count) | R35 |
+| ECO setup at SS | slack 0 | -22.2 ps at `u_sa.fwd_valid` (ECO stage's extraction, not sign-off) | R35 |
+| ECO function checks | as the base | design, bench 16 of 16, coverage, mutants pass on the changed sources | `signoff run signoff/ipse_eco.toml --only design,bench,coverage,mutants` at 8f4c938 |
 Figures name the run that made them; `runs/runs.rst` gives each run's commit.
 
 ## Use
@@ -99,7 +103,7 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 
 ## Open items
 
-`signoff/pending` is empty: no sign-off item is open. Notes:
+`signoff/pending` holds the ECO revision's open item; the base has none. Notes:
 
 - Setup at SS passes by 0.7 ps and hold at FF by 4.2 ps, so a change that moves timing needs the
   repair stage's last rounds again. The CSR's table registers into the byte clock gates' enables
