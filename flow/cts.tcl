@@ -550,13 +550,19 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+# Margins from the bias measured between this stage's estimate and
+# sign-off. Setup: at 1.15 times the platform's signal RC the estimate's
+# mean difference from the extraction is about zero (flow/load.tcl), and
+# R31's route of a repaired database cost 13.1 ps at the worst path, so 15
+# ps are held. Hold: R25's tree read +1.5 ps at FF here and -23.4 ps at
+# sign-off after the route, so 25 ps are held.
+repair_timing -setup -setup_margin 15 -skip_last_gasp
 
 # The kit's delay cells are kept out of mapping with the other xp sizes, but
 # each gives the hold delay of two or three buffers, so hold repair may use
 # them.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing -hold -hold_margin 25 -max_buffer_percent 30
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 detailed_placement
 check_placement

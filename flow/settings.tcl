@@ -4,7 +4,8 @@ set root [file normalize [expr {[info exists ::env(FLOW_ROOT)] ? $::env(FLOW_ROO
 set build_dir [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$root/build/$design"}]]
 set report_dir $build_dir/reports
 set policy_ways [expr {[info exists ::env(POLICY_WAYS)] ? $::env(POLICY_WAYS) : 3}]
-set threads 8
+# Every stage runs at this thread count, so that runs repeat exactly
+set threads 12
 
 # PLATFORM
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]

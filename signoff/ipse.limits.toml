@@ -80,3 +80,8 @@ max = 9
 [[goal]]
 figure = "bench_pass2_latency_cycles"
 max = 7
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 74750                        # bounding box 2 W^2, W 193.32 um: 52% over the L at RTL freeze
