@@ -21,11 +21,16 @@ ci: function-ci place check-floorplan signoff-early scan-shift-placed check-case
 
 # SIGN-OFF
 # Every level from a clean build to GDS, the ECO revision included, then
-# every check of the command and the project's own scripts on both.
-signoff: finish eco-finish
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml --out $(SIGNOFF_OUT)/$(DESIGN)_eco || status=1; \
+# every check of the command and the project's own scripts on both. The
+# base's sign-off runs on 3 cores beside the ECO stage, which takes the
+# flow's 12 threads; the ECO's sign-off then takes 12.
+signoff: finish eco-src
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	signoff run signoff/$(DESIGN).toml -j 3 --out $(SIGNOFF_OUT)/$(DESIGN) > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & base=$$!; \
+	{ $(MAKE) --no-print-directory eco-finish eco-synth && \
+	  signoff run signoff/$(DESIGN)_eco.toml -j 12 --out $(SIGNOFF_OUT)/$(DESIGN)_eco; } > $(SIGNOFF_OUT)/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	tail -3 $(SIGNOFF_OUT)/$(DESIGN).log $(SIGNOFF_OUT)/$(DESIGN)_eco.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status

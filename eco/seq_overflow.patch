@@ -49,55 +49,70 @@ diff -ru a/rtl/ipse_sa.sv b/rtl/ipse_sa.sv
  
    localparam int DESC_WIDTH     = 157;               // descriptor bits [255:99]
    localparam int DESC_OPERATION = DESC_WIDTH - 9;    // descriptor bit 247
-@@ -319,6 +320,18 @@
-   assign base_count = p4_fwd_hit ? fwd_count : bank_count;
-   assign advance    = p4_outbound & ctx_valid & ~ctx_inbound;
+@@ -161,6 +162,7 @@
+   logic        fwd_valid;
+   logic [9:0]  fwd_sa;
+   logic [63:0] fwd_count;          // outbound counter of fwd_sa
++  logic        count_stop;         // P6: this outbound packet's counter holds (see P6 SEQUENCE OVERFLOW)
  
-+  // SEQUENCE OVERFLOW
-+  // With ESN clear, the packet after the count 2^32 - 1 leaves as an
-+  // exception and the count holds. The forward entry is dropped and the
-+  // write-back skipped, as for an invalid SA, so the bank keeps the count.
-+  // Only the reason needs sa_invalid, the latest input: an invalid SA's
-+  // packet drops the entry and skips the write-back anyway.
-+  logic count_at_top;
-+  logic seq_overflow;
-+
-+  assign count_at_top = p4_outbound & ~ctx_esn & (&base_count[31:0]);
-+  assign seq_overflow = count_at_top & ~sa_invalid;
-+
-   // Only the carries between bytes come from the sources: each source's
-   // all-ones flag per byte is picked late, and the carries inside a byte
-   // run on the merged word, which is ready by then.
-@@ -366,7 +379,7 @@
-     if (!rst_n) begin
+   // P4 EARLY CHECKS
+   logic       header_fail;
+@@ -182,7 +184,7 @@
+ 
+   assign header_fail    = ~p3_header_ok | (p3_hit & p3_dir & ~p3_esp);
+   assign protect        = p3_hit & (p3_action == 2'd0) & ~header_fail;
+-  assign fwd_hit        = fwd_valid & (fwd_sa == p3_sa);
++  assign fwd_hit        = fwd_valid & ~count_stop & (fwd_sa == p3_sa);
+   assign context_table  = tbl_table == 3'd1;
+   assign sequence_table = tbl_table == 3'd2;
+ 
+@@ -367,7 +369,7 @@
        fwd_valid <= 1'b0;
      end else if (fwd_load) begin
--      fwd_valid <= p4_seq_write | advance;
-+      fwd_valid <= (p4_seq_write | advance) & ~count_at_top;
-     end else if (odd_go & p4_valid & fwd_drop) begin
+       fwd_valid <= p4_seq_write | advance;
+-    end else if (odd_go & p4_valid & fwd_drop) begin
++    end else if ((odd_go & p4_valid & fwd_drop) | (even_go & p4_valid & count_stop)) begin
        fwd_valid <= 1'b0;
      end
-@@ -533,7 +546,8 @@
-   assign high_down   = ctx_esn & picked_check[0];
- 
-   // P5 REGISTER
--  logic        p5_sa_invalid;
-+  logic        p5_sa_invalid;      // also set on a sequence overflow
-+  logic        p5_seq_overflow;
-   logic [1:0]  p5_source_pass [WORDS];   // {without ESN, with ESN} for each source word
-   logic [4:0]  p5_pick;
-   logic        p5_esn;
-@@ -553,7 +567,8 @@
-   );
- 
-   always_ff @(posedge p5_clk) begin
--    p5_sa_invalid  <= sa_invalid;
-+    p5_sa_invalid  <= sa_invalid | count_at_top;
-+    p5_seq_overflow <= seq_overflow;
-     p5_pick        <= seq_pick;
-     p5_esn         <= ctx_esn;
+   end
+@@ -540,6 +542,7 @@
+   logic [1:0]  p5_gen;
+   logic [31:0] p5_spi;
+   logic [31:0] p5_top_high;
++  logic        p5_low_top;         // the count's low half is 2^32 - 1
+   logic        p5_high_up;
+   logic        p5_high_down;
+   logic        p5_high_same;
+@@ -559,6 +562,7 @@
      p5_gen         <= ctx_rdata[12:11];
-@@ -606,8 +621,12 @@
+     p5_spi         <= ctx_rdata[63:32];
+     p5_top_high    <= seq_rdata[127:96];
++    p5_low_top     <= &base_count[31:0];
+     p5_high_up     <= high_up;
+     p5_high_down   <= high_down;
+     p5_high_same   <= high_same;
+@@ -598,6 +602,20 @@
+   assign window_pass = p5_esn ? picked_pass[0] : picked_pass[1];
+   assign replay_fail = p4_inbound & ~window_pass;
+ 
++  // P6 SEQUENCE OVERFLOW
++  // With ESN clear, an outbound packet that finds the count's low half at
++  // 2^32 - 1 leaves as SEQ_OVERFLOW and the count holds. The case is decided
++  // here from P5 registers, a cycle after P5 loaded the forward register:
++  // the write-back is skipped, the forward entry is cleared in this even
++  // slot, and the packet in P3, which is captured into P4 in this slot, takes
++  // no forward hit, so it reads the count that the banks still hold. P5 only
++  // registers whether the low half is all ones, so no late context bit meets
++  // the count there.
++  logic seq_overflow;
++
++  assign count_stop   = p4_outbound & ~p5_esn & p5_low_top;
++  assign seq_overflow = count_stop & ~p5_sa_invalid;
++
+   // P6 DECISION
+   logic       packet;
+   logic [3:0] reason;
+@@ -606,8 +624,12 @@
  
    assign packet = p4_valid & ~p4_pseudo;
  
@@ -105,9 +120,21 @@ diff -ru a/rtl/ipse_sa.sv b/rtl/ipse_sa.sv
 +  // other reason can meet it.
    always_comb begin
 -    if (p4_reason != REASON_NONE) begin
-+    if (p5_seq_overflow) begin
++    if (seq_overflow) begin
 +      reason = REASON_SEQ_OVERFLOW;
 +    end else if (p4_reason != REASON_NONE) begin
        reason = p4_reason;
      end else if (p5_sa_invalid) begin
        reason = REASON_SA_INVALID;
+@@ -652,8 +674,9 @@
+   assign ctx_wr_mark = context_write_now;
+   assign ctx_wr_sa   = p4_sa;
+ 
+-  // The forward register still holds this packet's counter during P6.
+-  assign seq_wr      = even_go & p4_valid & ((p4_outbound & ~p5_sa_invalid) | p4_seq_write);
++  // The forward register still holds this packet's counter during P6. A
++  // counter that holds is not written back.
++  assign seq_wr      = even_go & p4_valid & ((p4_outbound & ~p5_sa_invalid) | p4_seq_write) & ~count_stop;
+   assign seq_wr_sa   = p4_sa;
+   assign seq_wr_data = {fwd_count, 64'd0};
+ 

@@ -1,69 +1,9 @@
-# CLOCK CONNECTIONS OF THE ROUTING STAGE, AND PORT-REGISTER VT SWAPS
-# Sourced by the routing stage (cr_write_map) and by the repair stage's last
-# round (cr_restore, cr_port_swap); needs flow/clock_edit.tcl's procedures.
-#
-# The clock edits of the repair stage's first two rounds added buffers and
-# moved registers without an estimate of the new wires, and made the port
-# registers' spread worse in both (R25 44.2 ps from the mean at SS before the
-# rounds, R26 87.6 ps, R27 105.4 ps). The last round puts every register
-# clock pin back on the net that drove it in the routing stage, where that
-# driver still exists, and then speeds up the clock branches of late port
-# registers by swapping their buffers and clock gates from LVT to the SLVT
-# cell of the same size: the swap keeps the cell's outline and pins, so
-# placement and wires stay as they are.
-
-# One line per register clock pin: pin, net, driving instance and master
-proc cr_write_map {file} {
-  set out [open $file w]
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set driver [ce_net_driver [$iterm getNet]]
-    if {$driver eq ""} continue
-    puts $out "[get_full_name $pin] [[$iterm getNet] getName] [$driver getName] [[$driver getMaster] getName]"
-  }
-  close $out
-}
-
-# Puts each register clock pin back on its routing-stage driver's output.
-# Returns {restored missing}: pins moved back, and pins whose routing-stage
-# driver no longer exists (left where they are).
-proc cr_restore {file} {
-  set block [ord::get_db_block]
-  set map {}
-  set handle [open $file]
-  # Names hold backslashes (escaped brackets), so lines are split, not read
-  # as lists
-  foreach line [split [read $handle] \n] {
-    set fields [split [string trim $line] " "]
-    if {[llength $fields] < 3} continue
-    dict set map [lindex $fields 0] [lindex $fields 2]
-  }
-  close $handle
-  if {![dict size $map]} { error "clock map $file is empty" }
-  set restored 0
-  set missing 0
-  foreach pin [all_registers -clock_pins] {
-    set name [get_full_name $pin]
-    if {![dict exists $map $name]} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set driver [ce_net_driver [$iterm getNet]]
-    set want [dict get $map $name]
-    if {$driver ne "" && [$driver getName] eq $want} continue
-    set ref [$block findInst $want]
-    if {$ref eq "NULL"} { incr missing; continue }
-    set target ""
-    foreach out [$ref getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { set target [$out getNet] }
-    }
-    if {$target eq ""} { incr missing; continue }
-    $iterm disconnect
-    $iterm connect $target
-    incr restored
-  }
-  return [list $restored $missing]
-}
+# PORT-REGISTER VT SWAPS
+# Sourced by the repair stage (cr_port_swap); needs flow/clock_edit.tcl's
+# procedures. The clock branches of late port registers are sped up by
+# swapping their buffers and clock gates from LVT to the SLVT cell of the
+# same size: the swap keeps the cell's outline and pins, so placement and
+# wires stay as they are.
 
 # The SLVT twin of an LVT buffer or clock gate, or ""
 proc cr_fast_twin {inst} {

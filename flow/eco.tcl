@@ -1,17 +1,13 @@
 source [file dirname [info script]]/load.tcl
-# The repair stage runs in two rounds: eco (5_route to 5_eco) and eco2
-# (5_eco to 5_eco2). Each reroutes the whole block, so the second round
-# repairs on the extracted wires of the first round's route, where the
-# first round's edited nets had estimated parasitics only (R26: setup
-# estimated -24.4 ps after its repair, -60.7 ps at sign-off).
+# REPAIR STAGE, FIRST ROUND (5_route to 5_eco)
+# Repair on the routed database with extracted parasitics. The round keeps
+# every wire that its edits leave alone and routes only the nets that
+# changed: until R27 the first two rounds routed the whole block again (1 h
+# 45 min each) because a kept-wire route blew up, and R27 found the cause in
+# an extraction in the same session, which now runs in a session of its own.
+# The second round is flow/eco4.tcl.
 set eco_in [expr {[info exists ::env(ECO_IN_STAGE)] ? $::env(ECO_IN_STAGE) : "5_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT_STAGE)] ? $::env(ECO_OUT_STAGE) : "5_eco"}]
-# A third, small round (eco3: 5_eco2 to 5_eco3) keeps the wires and routes
-# only the nets that changed. None of these rounds fails on violations that
-# its detailed route leaves: the fourth round (flow/eco4.tcl) routes the
-# nets with violations again, and fails on any that it leaves.
-set eco_final [expr {$eco_out eq "5_eco3"}]
-set eco_last 0
 read_stage $eco_in
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -109,82 +105,27 @@ global_route -start_incremental
 est::set_parasitics_src placement
 log_step "incremental start"
 
-# PORT REGISTER RELOCATION AND CLOCK EDITS
-# (flow/relocate.tcl, flow/clock_edit.tcl). Every timing query is made
-# before the first edit. The clock edits judge clock-pin slew and
-# port-register arrivals on the extracted tree and leave the relocated
-# registers alone.
+# PORT REGISTERS AND SLOW LOADS
+# The round adds no clock buffer and moves no register: the port-register
+# clock cells are swapped to SLVT once the edited nets are estimated
+# (cr_port_swap, flow/clock_restore.tcl). The clock edits and the register
+# relocation of the earlier whole-block rounds made the port registers'
+# spread worse in R26 and R27 and were dropped.
 source $root/flow/clock_edit.tcl
-source $root/flow/relocate.tcl
 source $root/flow/clock_restore.tcl
-# The clock edits of the first two rounds are off unless ECO_CLOCK_EDITS=1:
-# they made the port registers' spread worse in R26 and R27
-# (flow/clock_restore.tcl).
-set clock_edits [expr {[info exists ::env(ECO_CLOCK_EDITS)] && $::env(ECO_CLOCK_EDITS)}]
-if {$eco_final || !$clock_edits} {
-  # The last round adds no clock buffer and moves no register: it puts the
-  # register clock pins back on their routing-stage drivers (cr_restore,
-  # after the plans below) and swaps clock cells above late port registers
-  # to SLVT (cr_port_swap, after the edited nets are estimated).
-  set final_port_iterms [expr {$eco_final ? [ce_port_iterms] : {}}]
-  set relocate(plans) {}
-  set relocate(times) {}
-  set relocate(ungated) {}
-  set slow_pins {}
-  set port_offsets {}
-  set spread_min 0.0
-  set spread_max 0.0
-  set late_launch {}
-} else {
-  relocate_plan
-  set slow_pins [ce_slow_clock_pins]
-  set port_iterms {}
-  foreach iterm [ce_port_iterms] {
-    if {![dict exists $relocate(plans) [[$iterm getInst] getName]]} { lappend port_iterms $iterm }
-  }
-  set port_offsets [ce_port_offsets $port_iterms]
-  lassign [ce_spread $port_offsets] spread_min spread_max
-  set late_launch [ce_late_launch_plan $port_iterms]
-}
+set final_port_iterms [ce_port_iterms]
 set slow_loads [sig_slow_loads]
-log_step "relocation and clock plans"
 
 # Pin count of every net before the edits
 set net_pins {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set net_pins [$net getName] [llength [$net getITerms]] }
 }
-
-# The relocation is off unless ECO_RELOCATE=1: in R27's tries the moved
-# registers' D inputs came out 260 to 290 ps short after repair_design had
-# buffered 296 nets, against -52 ps without the relocation.
-if {!([info exists ::env(ECO_RELOCATE)] && $::env(ECO_RELOCATE))} { set relocate(plans) {} }
-relocate_apply
-set restored {0 0}
-if {$eco_final} {
-  set clock_map [expr {[info exists ::env(ECO_CLOCK_MAP)] ? $::env(ECO_CLOCK_MAP) : "$build_dir/5_route_clocks.txt"}]
-  if {![file exists $clock_map]} { error "clock map $clock_map is missing" }
-  set restored [cr_restore $clock_map]
-}
-set slow_nets [ce_fix_slew $slow_pins]
-lassign [ce_move_port_registers $port_offsets] early_nets late_nets
-set launch_nets [ce_move_late_launch $late_launch]
-set idle_buffers [remove_idle_clock_buffers]
 sig_split_slow_loads $slow_loads
 set out [open $report a]
-puts $out "relocation: $relocate(registers) output registers moved to their ports, $relocate(cells) cells in all"
-puts $out [format "  %d clock groups with %d delay buffers added for them, worst predicted miss of the mean arrival %.1f ps" $relocate(clock_groups) $relocate(clock_buffers) $relocate(worst_match)]
-foreach line $relocate(log) { puts $out $line }
-puts $out [format "clock edits: port registers %.1f to %.1f ps off the mean before the edits (extracted)" $spread_min $spread_max]
-puts $out "  $slow_nets clock nets with pins over $clock_edit(slew_limit) ps at SS: $clock_edit(resized) drivers resized"
-puts $out "  $early_nets early and $late_nets late port-register nets: $clock_edit(moved_down) registers moved down, $clock_edit(moved_up) pins moved up ($clock_edit(gates_moved) clock gates), $clock_edit(unmovable) not movable"
-puts $out "  $clock_edit(moved_back) late registers moved back from a buffer of an earlier round"
-puts $out "  $launch_nets clock nets with late launch registers: $clock_edit(launch_moved) registers moved up"
-puts $out "  [lindex $restored 0] register clock pins put back on their routing-stage drivers, [lindex $restored 1] left (driver gone)"
-puts $out "  $clock_edit(added) clock buffers added, $idle_buffers left without loads and removed"
 puts $out "signal loads over $clock_edit(split_slew) ps at SS: $clock_edit(split_pins) pins on $clock_edit(split_nets) nets moved to buffers of their own"
 close $out
-log_step "relocation and clock edits"
+log_step "slow loads"
 
 # PARASITICS OF THE EDITED NETS
 # A net whose cells moved or whose pins changed keeps the extracted
@@ -212,14 +153,6 @@ proc read_merged {list_file} {
   }
 }
 set touched {}
-foreach name [dict keys $::relocated] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-  }
-}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -241,67 +174,54 @@ close $out
 report_corners "after the edits, edited nets estimated"
 log_step "edited nets estimated"
 
-# PORT-REGISTER VT SWAPS (last round): clock buffers and gates above port
+# PORT-REGISTER VT SWAPS: clock buffers and gates above port
 # registers later than 36 ps after the mean (the limit is 41.65 ps) go to
 # SLVT, the nearest level first, where no port register below them would
 # come within 5 ps of the early limit after an assumed 6 ps gain.
-if {$eco_final} {
-  set offsets [cr_offsets $final_port_iterms]
-  set spread {}
-  dict for {iterm row} $offsets { lappend spread {*}[cr_extremes $row] }
-  set port_swapped [cr_port_swap $final_port_iterms 36.0 5.0 6.0 6]
-  set offsets [cr_offsets $final_port_iterms]
-  set after {}
-  dict for {iterm row} $offsets { lappend after {*}[cr_extremes $row] }
-  set out [open $report a]
-  puts $out [format "port registers %.1f to %.1f ps off the mean before the swaps, %.1f to %.1f after (SS and FF, edited nets estimated)" \
-    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
-  puts $out "  [llength $port_swapped] clock buffers and gates swapped to SLVT: [join $port_swapped { }]"
-  set rows {}
-  dict for {iterm row} $offsets {
-    lassign [cr_extremes $row] early late
-    lappend rows [list [[$iterm getInst] getName] $early $late]
-  }
-  foreach {title index order} {"latest" 2 -decreasing "earliest" 1 -increasing} {
-    puts $out "  $title port registers (SS and FF extremes, ps):"
-    foreach row [lrange [lsort -real -index $index $order $rows] 0 5] {
-      puts $out [format "    %-60s %7.1f %7.1f" {*}$row]
-    }
-  }
-  close $out
-  # The swaps leave the estimated parasitics in a state that the resizer
-  # refuses (EST-0104 on R27's database), so the nets are estimated and the
-  # kept nets' extraction read again.
-  read_merged $list_file
-  report_corners "after the port-register swaps"
-  log_step "port-register swaps"
+set offsets [cr_offsets $final_port_iterms]
+set spread {}
+dict for {iterm row} $offsets { lappend spread {*}[cr_extremes $row] }
+set port_swapped [cr_port_swap $final_port_iterms 36.0 5.0 6.0 6]
+set offsets [cr_offsets $final_port_iterms]
+set after {}
+dict for {iterm row} $offsets { lappend after {*}[cr_extremes $row] }
+set out [open $report a]
+puts $out [format "port registers %.1f to %.1f ps off the mean before the swaps, %.1f to %.1f after (SS and FF, edited nets estimated)" \
+  [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+puts $out "  [llength $port_swapped] clock buffers and gates swapped to SLVT: [join $port_swapped { }]"
+set rows {}
+dict for {iterm row} $offsets {
+  lassign [cr_extremes $row] early late
+  lappend rows [list [[$iterm getInst] getName] $early $late]
 }
+foreach {title index order} {"latest" 2 -decreasing "earliest" 1 -increasing} {
+  puts $out "  $title port registers (SS and FF extremes, ps):"
+  foreach row [lrange [lsort -real -index $index $order $rows] 0 5] {
+    puts $out [format "    %-60s %7.1f %7.1f" {*}$row]
+  }
+}
+close $out
+# The swaps leave the estimated parasitics in a state that the resizer
+# refuses (EST-0104 on R27's database), so the nets are estimated and the
+# kept nets' extraction read again.
+read_merged $list_file
+report_corners "after the port-register swaps"
+log_step "port-register swaps"
 
 # scan_mode is held at 0 by the functional constraints, and the resizer
 # leaves nets that carry a constant alone. On R25 its input buffer drove a
 # 300 um net to the reset bypasses at 981 ps of slew (estimated), which the
 # slew check still counts, so it is freed while the nets are repaired.
-if {!$eco_final} {
-  unset_case_analysis [get_ports scan_mode]
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 [get_ports scan_mode]
-  log_step "repair design"
-}
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
+log_step "repair design"
 
-# On R18 four passes over a fifth of the failing endpoints took setup from
-# -115.5 to -48.1 ps in 332 s; every failing endpoint is now taken, with 5 ps
-# held for the edited nets' routing.
-# The second round holds 15 ps of setup and hold, since the whole-block
-# route after the first round moved sign-off setup 36 ps below the estimate
-# (R26) and hold 21 ps (estimate +10.0, sign-off -11.6 ps at FF).
-set setup_margin [expr {$eco_out eq "5_eco2" ? 15 : 5}]
-set hold_margin [expr {$eco_out eq "5_eco2" ? 15 : 10}]
-# The last round repairs setup too since its route keeps the wires: its
-# estimate then differs from the extraction only on the nets it edits.
-# On R27's database the last round's repair stopped at -14.6 ps after its 8
-# passes (125 s); it takes up to 30 since its estimate holds after routing.
-set setup_passes [expr {$eco_final ? 30 : 8}]
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -max_passes $setup_passes
+# Every failing endpoint is taken, with 5 ps held for the edited nets'
+# routing. The route keeps the wires, so the estimate differs from the
+# extraction only on the nets that the repair edits. On R27's database 8
+# passes stopped at -14.6 ps (125 s), so up to 30 are run.
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100 -max_passes 30
 log_step "repair setup"
 
 set hold_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0]
@@ -345,13 +265,12 @@ if {[info exists ::env(ECO_PROBE)] && $::env(ECO_PROBE)} {
 }
 
 # LEGALIZE
-# Every old cell of unchanged width is locked, so that only new, widened
-# and relocated cells move
+# Every old cell of unchanged width is locked, so that only new and
+# widened cells move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $::relocated $name]} continue
   set width [[$inst getMaster] getWidth]
   if {[lindex [dict get $before $name] 3] != $width} continue
   $inst setPlacementStatus LOCKED
@@ -375,7 +294,7 @@ foreach inst [$block getInsts] {
   if {!$same} { incr resized }
   if {[list $x $y] ne [$inst getLocation]} {
     incr moved
-    if {$same && ![dict exists $::relocated $name]} { incr moved_unchanged }
+    if {$same} { incr moved_unchanged }
   }
 }
 set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
@@ -414,18 +333,10 @@ global_connect
 log_step fill
 
 # DETAILED ROUTE
-# Every signal wire is taken off and the whole block is routed again from
-# the guides, which hold the kept nets' routes of the routing stage; this
-# costs about as much as the routing stage's detailed route (90 minutes on
-# R25). Keeping the wires that stay (ECO_REROUTE=changed) is faster where it
-# works: a probe on R18's routed database with only new hold buffers ended
-# its first pass with 7,896 violations in 29 minutes at four threads, against
-# 46,325 in the routing stage's first pass. After a setup repair, though, it
-# gave 1.7 to 2.8 million violations in the first pass and ran out of memory
-# (R12, R18, and R25 with 639 resized cells). Taking off the wires of every
-# net on a new, resized or moved cell as well took off none: the incremental
-# global route had cleared all of them already. The cause is not known.
-set reroute_changed [expr {$eco_final || ([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "changed")}]
+# Only the nets on new, resized or moved cells lose their wires. Until R27
+# such a route gave millions of violations in its first pass after a setup
+# repair, and the rounds routed the whole block again; the cause was an
+# extraction in the same session.
 set cleared 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -440,11 +351,6 @@ foreach inst [$block getInsts] {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
-  }
-}
-if {!$reroute_changed} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
   }
 }
 # Nets that the input's own detailed route left with violations are routed
@@ -467,7 +373,7 @@ if {[file exists $drc_in]} {
 }
 set out [open $report a]
 puts $out "M2 keep-out at the notch added: $keepout; nets with violations in the input's route taken off: $marked"
-puts $out "wires taken off for the detailed route: $cleared nets[expr {$reroute_changed ? { (on new, resized or moved cells)} : { (every signal net)}}]"
+puts $out "wires taken off for the detailed route: $cleared nets"
 close $out
 detailed_route -output_drc $report_dir/[string map {5_ {}} $eco_out]_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
@@ -490,7 +396,6 @@ check_placement
 check_antennas
 if {[ant::antenna_violation_count]} { check_fail "[ant::antenna_violation_count] nets break the antenna rules" }
 if {$moved_unchanged} { check_fail "$moved_unchanged unchanged cells moved" }
-if {$violations && $eco_last} { check_fail "detailed routing left $violations violations" }
 if {![design_is_routed]} { check_fail "some nets are not routed" }
 finish_checks [string map {5_ {}} $eco_out] $eco_out
 write_stage $eco_out

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-# REPAIR STAGE, FOURTH ROUND (5_eco3 to 5_eco4): EDITS JUDGED ON THE WIRES
+# REPAIR STAGE, SECOND ROUND (5_eco to 5_eco4): EDITS JUDGED ON THE WIRES
 # The earlier rounds judge their edits on wires estimated from placement,
 # and routed they came out slower: R29's last round estimated -1.5 ps after
 # its repair and sign-off read -59.2 ps. This round makes, first, the edits
@@ -23,7 +23,7 @@ source [file dirname [info script]]/load.tcl
 # in the keep-out along the notch (flow/keepout.tcl) and the nets named in
 # the input's detailed-route report lose their wires; the detailed route
 # keeps every other wire. The stage fails on any violation that it leaves.
-set eco_in [expr {[info exists ::env(ECO4_IN_STAGE)] ? $::env(ECO4_IN_STAGE) : "5_eco3"}]
+set eco_in [expr {[info exists ::env(ECO4_IN_STAGE)] ? $::env(ECO4_IN_STAGE) : "5_eco"}]
 set eco_out [expr {[info exists ::env(ECO4_OUT_STAGE)] ? $::env(ECO4_OUT_STAGE) : "5_eco4"}]
 set tag [string map {5_ {}} $eco_out]
 read_stage $eco_in

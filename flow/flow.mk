@@ -27,16 +27,14 @@ FLOORPLAN_IN := flow/floorplan.tcl flow/scan_replace.tcl $(COMMON) $(SDC) $(STAM
 PDN_IN := flow/pdn.tcl $(COMMON) $(STAMPS)/floorplan.sha
 PLACE_IN := flow/place.tcl flow/scan_stitch.tcl flow/check_mode.tcl $(COMMON) $(SDC) $(STAMPS)/pdn.sha
 CTS_IN := flow/cts.tcl flow/clock_edit.tcl flow/check_mode.tcl $(COMMON) $(SDC) $(STAMPS)/place.sha
-ROUTE_IN := flow/route.tcl flow/keepout.tcl flow/clock_edit.tcl flow/clock_restore.tcl $(COMMON) $(SDC) $(STAMPS)/cts.sha
-ECO_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/route.sha
-ECO2_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/eco.sha
-ECO3_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/relocate.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/eco2.sha
-ECO4_IN := flow/eco4.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/eco3.sha
+ROUTE_IN := flow/route.tcl flow/keepout.tcl $(COMMON) $(SDC) $(STAMPS)/cts.sha
+ECO_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/route.sha
+ECO4_IN := flow/eco4.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/eco.sha
 ECO5_IN := $(ECO4_IN) $(STAMPS)/eco4.sha
 FINISH_IN := flow/finish.tcl flow/gds.py $(COMMON) $(SDC) $(STAMPS)/eco5.sha
 VIEWS_IN := flow/views.tcl $(COMMON) $(SDC) $(STAMPS)/finish.sha
 
-.PHONY: synth floorplan pdn place cts route eco eco2 eco3 eco4 eco5 finish views signoff-early check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn place cts route eco eco4 eco5 finish views signoff-early check-floorplan flow-clean FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -46,8 +44,6 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
-eco2: $(BUILD)/5_eco2.odb
-eco3: $(BUILD)/5_eco3.odb
 eco4: $(BUILD)/5_eco4.odb
 eco5: $(BUILD)/5_eco5.odb
 finish: $(BUILD)/6_final.odb
@@ -68,16 +64,16 @@ $(eval $(call content_stamp,place,$(PLACE_IN)))
 $(eval $(call content_stamp,cts,$(CTS_IN)))
 $(eval $(call content_stamp,route,$(ROUTE_IN)))
 $(eval $(call content_stamp,eco,$(ECO_IN)))
-$(eval $(call content_stamp,eco2,$(ECO2_IN)))
-$(eval $(call content_stamp,eco3,$(ECO3_IN)))
 $(eval $(call content_stamp,eco4,$(ECO4_IN)))
 $(eval $(call content_stamp,eco5,$(ECO5_IN)))
 $(eval $(call content_stamp,finish,$(FINISH_IN)))
 $(eval $(call content_stamp,views,$(VIEWS_IN)))
 
 # Run one tool into a log and show the log's end when it fails; $(3) is run
-# before giving up, to move a stage's database out of make's way
-run = $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; echo "$(2) failed, see $(LOGS)/$(2).log"; $(3) exit 1; }
+# before giving up, to move a stage's database out of make's way. Each
+# step's wall time goes to stage_times.txt beside the logs.
+run = start=$$(date +%s); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; echo "$(2) failed, see $(LOGS)/$(2).log"; $(3) exit 1; }; \
+  echo "$(2) $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(LOGS)/stage_times.txt
 set_aside = mv $(1) $(basename $(1))_failed.odb;
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha | $(LOGS)
@@ -100,21 +96,14 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha $(BUILD)/3_place.odb | $(LOGS)
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha $(BUILD)/4_cts.odb | $(LOGS)
 	$(call run,$(OPENROAD) flow/route.tcl,route)
 
-# Repair on the routed database with extracted parasitics; its detailed
-# route also clears what the routing stage left
+# Repair on the routed database with extracted parasitics, in two rounds
+# that keep every wire they leave alone: the first repairs slew, setup and
+# hold on the route's extraction, the second (eco4) swaps and repairs on
+# the first round's extraction and fails on any routing violation left.
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sha $(BUILD)/5_route.odb | $(LOGS)
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 
-# Second round on the first round's routed and extracted database
-$(BUILD)/5_eco2.odb: $(STAMPS)/eco2.sha $(BUILD)/5_eco.odb | $(LOGS)
-	$(call run,env ECO_IN_STAGE=5_eco ECO_OUT_STAGE=5_eco2 $(OPENROAD) flow/eco.tcl,eco2)
-
-# Third, small round on the second round's database, keeping the wires
-$(BUILD)/5_eco3.odb: $(STAMPS)/eco3.sha $(BUILD)/5_eco2.odb | $(LOGS)
-	$(call run,env ECO_IN_STAGE=5_eco2 ECO_OUT_STAGE=5_eco3 $(OPENROAD) flow/eco.tcl,eco3)
-
-# Last round: edits judged on the extracted wires, keeping the wires
-$(BUILD)/5_eco4.odb: $(STAMPS)/eco4.sha $(BUILD)/5_eco3.odb | $(LOGS)
+$(BUILD)/5_eco4.odb: $(STAMPS)/eco4.sha $(BUILD)/5_eco.odb | $(LOGS)
 	$(call run,$(OPENROAD) flow/eco4.tcl,eco4)
 
 # The swaps of the last round again on its routed and extracted output,

@@ -16,19 +16,23 @@ pin_access
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 
 # REPAIR
-# On R12 the routed wires took 144 pins past the slew limit that the tree's
-# estimates had met, and hold missed by 24 ps at FF, so slew and hold are
-# repaired again with global-route parasitics; the resizer reroutes the nets
-# that it changes. On R12's database this took 8 minutes at four threads and
-# left hold at +6.3 ps. Setup is not repaired here: there that repair ran for
-# over 35 minutes without finishing.
+# Slew, setup and hold are repaired again with global-route parasitics; the
+# resizer reroutes the nets that it changes. The margins follow the bias
+# measured between this estimate and sign-off: R25 read -51.1 ps of setup
+# and +9.3 ps of hold here after repair, and -81.9 ps and -23.4 ps at
+# sign-off after the route, at the platform's wire RC. With 1.15 times that
+# RC (flow/load.tcl) the setup estimate's mean bias is about zero, so setup
+# holds the 15 ps that R31's route cost at the worst path, and hold 25 ps.
+# Setup repair runs a bounded number of passes: on R12's database an
+# unbounded one ran for over 35 minutes.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $report_dir/route_repair.rpt
 report_worst_slack -min -digits 1 >> $report_dir/route_repair.rpt
 report_tns -digits 1 >> $report_dir/route_repair.rpt
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 15 -skip_last_gasp -max_passes 10 -repair_tns 50
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin 25 -max_buffer_percent 10
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 global_route -start_incremental
 detailed_placement
@@ -39,6 +43,18 @@ report_worst_slack -max -digits 1 >> $report_dir/route_repair.rpt
 report_worst_slack -min -digits 1 >> $report_dir/route_repair.rpt
 report_tns -digits 1 >> $report_dir/route_repair.rpt
 report_check_types -max_slew -max_capacitance -violators >> $report_dir/route_repair.rpt
+
+# The detailed route takes about 90 minutes, and the repair stage after it
+# closed -59.4 ps of setup in its rounds on R29. The route starts only when
+# the estimate is within 50 ps of setup and 10 ps of hold.
+set_case_analysis 0 [get_ports scan_en]
+set setup_estimate [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold_estimate [sta::worst_slack_scene [sta::find_scene fast] min]
+unset_case_analysis [get_ports scan_en]
+if {$setup_estimate < -50e-12 || $hold_estimate < -10e-12} {
+  check_fail "estimate before the detailed route: setup [sta::format_time $setup_estimate 1] ps, hold [sta::format_time $hold_estimate 1] ps"
+  finish_checks route 5_route
+}
 
 # ANTENNAS
 # The kit's LEFs carry no antenna rules, so nothing is expected to change
@@ -86,9 +102,3 @@ if {$antenna_nets} { check_fail "$antenna_nets nets break the antenna rules" }
 if {![design_is_routed]} { check_fail "some nets are not routed" }
 finish_checks route 5_route
 write_stage 5_route
-
-# The register clock pins' drivers, which the repair stage's last round
-# puts back where earlier rounds moved them (flow/clock_restore.tcl)
-source $root/flow/clock_edit.tcl
-source $root/flow/clock_restore.tcl
-cr_write_map $build_dir/5_route_clocks.txt

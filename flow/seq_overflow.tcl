@@ -1,22 +1,27 @@
 # FUNCTIONAL ECO: SEQUENCE OVERFLOW (eco/seq_overflow.patch)
-# The frozen database gets the changed RTL's logic as new cells beside the
-# sequence forward in P5. Every old cell keeps its place, the clock tree is
-# untouched, the one new flop hangs on the P5 clock leaf of p5_sa_invalid
-# and takes that flop's place in its scan chain. Only the nets on new cells
-# and the nets whose pins changed are routed again.
+# The frozen database gets the changed RTL's logic as new cells. Every old
+# cell keeps its place, the clock tree is untouched, the one new flop hangs
+# on the P5 clock leaf of p5_sa_invalid and takes that flop's place in its
+# scan chain. Only the nets on new cells and the nets whose pins changed are
+# routed again.
 #
-#   fwd_full     = &fwd_count[31:0]        (the forward register's QN, low)
-#   bank_full    = &bank_count[31:0]       (the merged bank word)
-#   count_at_top = (p4_fwd_hit ? fwd_full : bank_full) & p4_outbound & ~ctx_esn
-#   seq_overflow = count_at_top & ~sa_invalid
-#   p5_sa_invalid    D = sa_invalid | count_at_top
-#   p5_seq_overflow  D = seq_overflow
-#   fwd_valid        D = old D & ~(count_at_top & fwd_load)
-#   reason             = p5_seq_overflow ? 10 : old reason
+#   p5_low_top   D = p4_fwd_hit ? &fwd_count[31:0] : &bank_count[31:0]
+#   count_stop     = p4_outbound & ~p5_esn & p5_low_top
+#   seq_overflow   = count_stop & ~p5_sa_invalid
+#   p4_fwd_hit   D = old D & ~count_stop
+#   fwd_valid    D = old D & ~(even_go & p4_valid & count_stop)
+#   seq_wr         = old seq_wr & ~count_stop
+#   reason         = seq_overflow ? 10 : old reason
 source [file dirname [info script]]/load.tcl
 set base_db [expr {[info exists ::env(ECO_BASE_DB)] ? $::env(ECO_BASE_DB) : "$root/build/$design/6_final.odb"}]
 set base_chains [file join [file dirname $base_db] scan_chains.txt]
 set stage 5_seq_overflow
+# The base's wires are extracted in a session of their own, as in the
+# repair stage, since a detailed route that keeps wires goes wrong in a
+# session that has extracted them.
+set base_spef $build_dir/base_extracted.spef
+exec env BUILD_DIR=[file dirname $base_db] EXTRACT_STAGE=[file rootname [file tail $base_db]] EXTRACT_SPEF=$base_spef \
+  openroad -no_splash -exit $root/flow/extract.tcl >@ stdout 2>@ stderr
 read_db $base_db
 set_parasitics
 set ::clock_tree_built 1
@@ -62,20 +67,35 @@ proc driver_of {net} {
 set fwd_hit_flop   [inst_of {u_sa.p4_fwd_hit$_DFF_P_}]
 set outbound_flop  [inst_of {u_sa.p4_outbound$_DFF_P_}]
 set invalid_flop   [inst_of {u_sa.p5_sa_invalid$_DFF_P_}]
+set esn_flop       [inst_of {u_sa.tag_esn$_DFF_P_}]
+set p4_valid_flop  [inst_of {u_sa.p4_valid$_SDFFE_PN0P_}]
+set slot_flop      [inst_of {u_sa.slot$_SDFF_PN1_}]
 set valid_flop     [inst_of {u_sa.fwd_valid$_SDFFE_PN0P_}]
-set fwd_gate       [inst_of {u_sa.u_fwd_gate.u_icg}]
-set sa_invalid     [net_of u_sa.sa_invalid]
-set ctx_esn        [net_of [bit p1_ctx_rdata 13]]
-set fwd_load       [pin_net $fwd_gate ENA]
+set hold           [net_of p1_hold]
+# The placement stage removes the mapper's buffers, and with them the name
+# p1_seq_wr: the net is then the one that fed its buffer in the
+# synthesized netlist.
+set seq_wr [$block findNet p1_seq_wr]
+if {$seq_wr eq "NULL"} {
+  set handle [open [file join [file dirname $base_db] 1_synth.v]]
+  set netlist [read $handle]
+  close $handle
+  if {![regexp {BUF\w+ \S+ \(\s*\.A\((\S+)\),\s*\.Y\(p1_seq_wr\)\s*\);} $netlist -> feed]} { error "seq_overflow: no buffer drives p1_seq_wr in the synthesized netlist" }
+  unset netlist
+  set seq_wr [net_of $feed]
+}
 set fwd_hit_n      [pin_net $fwd_hit_flop QN]
 set outbound_n     [pin_net $outbound_flop QN]
+set invalid_n      [pin_net $invalid_flop QN]
+set esn_n          [pin_net $esn_flop QN]
+set p4_valid_n     [pin_net $p4_valid_flop QN]
+set slot_n         [pin_net $slot_flop QN]
 set fwd_count_n {}
 set bank_count {}
 for {set index 0} {$index < 32} {incr index} {
   lappend fwd_count_n [pin_net [inst_of "[bit u_sa.seq_wr_data [expr {64 + $index}]]\$_DFF_P_"] QN]
   lappend bank_count [net_of [bit p1_seq_rdata [expr {64 + $index}]]]
 }
-if {[pin_net $invalid_flop D] ne $sa_invalid} { error "seq_overflow: p5_sa_invalid is not loaded from sa_invalid" }
 
 # SNAPSHOT of places, fill excluded
 remove_fillers
@@ -115,77 +135,79 @@ cell seq_overflow_fwd_half1 OR4x1 A [lindex $groups 4] B [lindex $groups 5] C [l
 set fwd_full [wire seq_overflow_fwd_full]
 cell seq_overflow_fwd_full NOR2x1 A $half0 B $half1 Y $fwd_full
 
-# Low half of the bank word: every bit high. The word comes late from the
-# banks' read merge, so it passes a tree of two-input NAND and NOR gates
-# (R33's AND4 tree left setup at fwd_valid 31 ps short).
-set level $bank_count
-set depth 0
-foreach master {NAND2x1 NOR2x1 NAND2x1 NOR2x1} {
-  set next {}
-  foreach {first second} $level {
-    set net [wire seq_overflow_bank_${depth}_[llength $next]]
-    cell seq_overflow_bank_${depth}_[llength $next] $master A $first B $second Y $net
-    lappend next $net
-  }
-  set level $next
-  incr depth
+# Low half of the bank word: every bit high
+set groups {}
+for {set group 0} {$group < 8} {incr group} {
+  set net [wire seq_overflow_bank_all$group]
+  cell seq_overflow_bank_and$group AND4x1 {*}[concat {*}[lmap pin {A B C D} bit {0 1 2 3} {
+    list $pin [lindex $bank_count [expr {4 * $group + $bit}]]
+  }]] Y $net
+  lappend groups $net
 }
-lassign $level bank_half0 bank_half1
+set bank_half0 [wire seq_overflow_bank_half0]
+set bank_half1 [wire seq_overflow_bank_half1]
+cell seq_overflow_bank_half0 AND4x1 A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] D [lindex $groups 3] Y $bank_half0
+cell seq_overflow_bank_half1 AND4x1 A [lindex $groups 4] B [lindex $groups 5] C [lindex $groups 6] D [lindex $groups 7] Y $bank_half1
 
-# Count at the top of its low half for an outbound SA without ESN, from the
-# forward register on a forward hit and from the bank otherwise
+# P5 flop: the low half of the count at its top, from the forward register
+# on a forward hit and from the bank otherwise. It hangs on the clock leaf
+# and scan enable of p5_sa_invalid and goes ahead of it in its chain.
 set fwd_hit [wire seq_overflow_fwd_hit]
 cell seq_overflow_fwd_hit INVx1 A $fwd_hit_n Y $fwd_hit
-set outbound_plain [wire seq_overflow_outbound]
-cell seq_overflow_outbound NOR2x1 A $outbound_n B $ctx_esn Y $outbound_plain
-set fwd_top_n [wire seq_overflow_fwd_top_n]
-cell seq_overflow_fwd_top_n NAND3x1 A $fwd_full B $fwd_hit C $outbound_plain Y $fwd_top_n
-set bank_pick [wire seq_overflow_bank_pick]
-cell seq_overflow_bank_pick AND2x2 A $fwd_hit_n B $outbound_plain Y $bank_pick
-set bank_top_n [wire seq_overflow_bank_top_n]
-cell seq_overflow_bank_top_n NAND3x1 A $bank_half0 B $bank_half1 C $bank_pick Y $bank_top_n
-set count_at_top [wire u_sa.count_at_top]
-cell seq_overflow_top NAND2x1 A $fwd_top_n B $bank_top_n Y $count_at_top
-set top_n [wire seq_overflow_top_n]
-cell seq_overflow_top_n AND2x2 A $fwd_top_n B $bank_top_n Y $top_n
-
-# Overflow and the invalid flag: sa_invalid, the latest input, meets one
-# gate before either P5 flop
-set overflow [wire u_sa.seq_overflow]
-cell seq_overflow NOR2x1 A $top_n B $sa_invalid Y $overflow
-set invalid_next [wire seq_overflow_invalid_next]
-cell seq_overflow_invalid_next OR2x2 A $sa_invalid B $count_at_top Y $invalid_next
-[$invalid_flop findITerm D] disconnect
-[$invalid_flop findITerm D] connect $invalid_next
-
-# P5 flop: on the clock leaf and scan enable of p5_sa_invalid, and ahead of
-# it in its chain
-set overflow_flop_name {u_sa.p5_seq_overflow$_DFF_P_}
-set overflow_q_n [wire seq_overflow_p5_n]
+set low_top [wire seq_overflow_low_top]
+cell seq_overflow_low_top AO32x1 A1 $bank_half0 A2 $bank_half1 A3 $fwd_hit_n B1 $fwd_hit B2 $fwd_full Y $low_top
+set top_flop_name {u_sa.p5_low_top$_DFF_P_}
+set low_top_n [wire seq_overflow_p5_low_top_n]
 set chain_in [pin_net $invalid_flop SI]
-set overflow_flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] $overflow_flop_name]
-lappend added $overflow_flop
-[$overflow_flop findITerm CLK] connect [pin_net $invalid_flop CLK]
-[$overflow_flop findITerm SE] connect [pin_net $invalid_flop SE]
-[$overflow_flop findITerm D] connect $overflow
-[$overflow_flop findITerm QN] connect $overflow_q_n
+set top_flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] $top_flop_name]
+lappend added $top_flop
+[$top_flop findITerm CLK] connect [pin_net $invalid_flop CLK]
+[$top_flop findITerm SE] connect [pin_net $invalid_flop SE]
+[$top_flop findITerm D] connect $low_top
+[$top_flop findITerm QN] connect $low_top_n
 [$invalid_flop findITerm SI] disconnect
-[$overflow_flop findITerm SI] connect $chain_in
-[$invalid_flop findITerm SI] connect $overflow_q_n
+[$top_flop findITerm SI] connect $chain_in
+[$invalid_flop findITerm SI] connect $low_top_n
 
-# Forward entry dropped
-set valid_keep [wire seq_overflow_valid_keep]
-cell seq_overflow_valid_keep NAND2x1 A $count_at_top B $fwd_load Y $valid_keep
+# P6: the count stops for an outbound SA without ESN
+set esn [wire seq_overflow_esn]
+cell seq_overflow_esn INVx1 A $esn_n Y $esn
+set stop [wire u_sa.count_stop]
+cell seq_overflow_stop NOR3x1 A $outbound_n B $esn C $low_top_n Y $stop
+set stop_n [wire seq_overflow_stop_n]
+cell seq_overflow_stop_n OR3x1 A $outbound_n B $esn C $low_top_n Y $stop_n
+
+# Forward hit of the packet captured into P4 in this slot
+set hit_old [pin_net $fwd_hit_flop D]
+set hit_next [wire seq_overflow_hit_next]
+cell seq_overflow_hit_next AND2x2 A $hit_old B $stop_n Y $hit_next
+[$fwd_hit_flop findITerm D] disconnect
+[$fwd_hit_flop findITerm D] connect $hit_next
+
+# Forward entry cleared in the even slot
+set even_valid [wire seq_overflow_even_valid]
+cell seq_overflow_even_valid NOR3x1 A $slot_n B $hold C $p4_valid_n Y $even_valid
+set keep [wire seq_overflow_valid_keep]
+cell seq_overflow_valid_keep NAND2x1 A $even_valid B $stop Y $keep
 set valid_old [pin_net $valid_flop D]
 set valid_next [wire seq_overflow_valid_next]
-cell seq_overflow_valid_next AND2x2 A $valid_old B $valid_keep Y $valid_next
+cell seq_overflow_valid_next AND2x2 A $valid_old B $keep Y $valid_next
 [$valid_flop findITerm D] disconnect
 [$valid_flop findITerm D] connect $valid_next
 
-# Reason 10 over the old code: bits 3 and 1 set, bits 2 and 0 cleared. The
-# old drivers move to new nets, so every load of the reason keeps its net.
-set overflow_p5 [wire seq_overflow_p5]
-cell seq_overflow_p5 INVx1 A $overflow_q_n Y $overflow_p5
+# Write-back skipped. The old driver moves to a new net, so every load of
+# seq_wr keeps its net.
+set driver [driver_of $seq_wr]
+set wr_old [wire seq_overflow_wr_old]
+$driver disconnect
+$driver connect $wr_old
+cell seq_overflow_wr AND2x2 A $wr_old B $stop_n Y $seq_wr
+
+# Reason 10 over the old code: bits 3 and 1 set, bits 2 and 0 cleared
+set overflow [wire u_sa.seq_overflow]
+cell seq_overflow AND2x2 A $stop B $invalid_n Y $overflow
+set overflow_n [wire seq_overflow_n]
+cell seq_overflow_n NAND2x1 A $stop B $invalid_n Y $overflow_n
 foreach index {0 1 2 3} {
   set net [net_of [bit u_sa.reason $index]]
   set driver [driver_of $net]
@@ -193,9 +215,9 @@ foreach index {0 1 2 3} {
   $driver disconnect
   $driver connect $old
   if {$index in {1 3}} {
-    cell seq_overflow_reason$index OR2x2 A $old B $overflow_p5 Y $net
+    cell seq_overflow_reason$index OR2x2 A $old B $overflow Y $net
   } else {
-    cell seq_overflow_reason$index AND2x2 A $old B $overflow_q_n Y $net
+    cell seq_overflow_reason$index AND2x2 A $old B $overflow_n Y $net
   }
 }
 global_connect
@@ -259,6 +281,59 @@ foreach inst $added {
 say "old cells moved: $moved; largest distance of a new cell from its pins' mean: [expr {$displacement / 1000.0}] um"
 if {$moved} { check_fail "$moved old cells moved" }
 
+# TIMING BEFORE ROUTING
+# The nets on new cells and the nets whose pins changed are estimated from
+# placement at the flow's wire RC, every other net keeps the base's
+# extraction (flow/spef_merge.py). The detailed route starts only if setup
+# at SS is met at every changed endpoint with a margin for the route.
+set edited {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} { dict set edited [$net getName] 1 }
+  }
+}
+set list_file $build_dir/${stage}_edited_nets.txt
+set handle [open $list_file w]
+puts $handle [join [dict keys $edited] \n]
+close $handle
+foreach file [glob -nocomplain $build_dir/${stage}_estimate*.spef] { file delete $file }
+est::set_parasitics_src placement
+estimate_parasitics -placement -spef_file $build_dir/${stage}_estimate.spef
+set written [lsort [glob -nocomplain $build_dir/${stage}_estimate*.spef]]
+if {![llength $written]} { error "seq_overflow: estimate_parasitics wrote no SPEF" }
+foreach corner $corners {
+  set estimate [lindex $written 0]
+  foreach file $written { if {[string match *$corner* [file tail $file]]} { set estimate $file } }
+  set merged $build_dir/${stage}_merged_$corner.spef
+  exec python3 $root/flow/spef_merge.py $base_spef $list_file $estimate $merged >@ stdout
+  read_spef -corner $corner $merged
+}
+read_constraints $root/constraints/func.sdc
+set_case_analysis 0 [get_ports scan_en]
+set route_margin 15.0
+set endpoints [get_pins {u_sa.p5_low_top$_DFF_P_/D u_sa.fwd_valid$_SDFFE_PN0P_/D u_sa.p4_fwd_hit$_DFF_P_/D}]
+foreach net [list p1_seq_wr {*}[lmap index {0 1 2 3} { bit u_sa.reason $index }]] {
+  foreach iterm [[net_of $net] getITerms] {
+    if {[$iterm isInputSignal]} { lappend endpoints [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+  }
+}
+set judged {}
+foreach pin $endpoints {
+  set path [lindex [find_timing_paths -through $pin -path_delay max -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} { error "seq_overflow: no path through [get_full_name $pin]" }
+  lappend judged [list [get_full_name $pin] [expr {[get_property $path slack] * 1e12}]]
+}
+set worst [tcl::mathfunc::min {*}[lmap row $judged { lindex $row 1 }]]
+say "before routing (edited nets estimated, the rest extracted): worst setup through the changed pins [format %.1f $worst] ps"
+foreach row [lsort -real -index 1 $judged] { say [format "  %-50s %7.1f" {*}$row] }
+say "  setup SS wns [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 1] ps, hold FF wns [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 1] ps"
+if {$worst < $route_margin} {
+  check_fail "setup through the changed pins is [format %.1f $worst] ps before routing, under the $route_margin ps held for the route"
+  finish_checks seq_overflow $stage
+}
+if {[info exists ::env(ECO_JUDGE_ONLY)] && $::env(ECO_JUDGE_ONLY)} { finish_checks seq_overflow_judge ""; exit 0 }
+
 # ROUTING
 # The nets on new cells and the nets whose pins changed lose their wires;
 # every other wire stays.
@@ -296,7 +371,7 @@ if {$position < 0 || $header eq ""} { error "seq_overflow: p5_sa_invalid is in n
 set fields [split [lindex $lines $header]]
 lset fields 4 [expr {[lindex $fields 4] + 1}]
 lset lines $header [join $fields]
-set lines [linsert $lines $position "  u_sa.p5_seq_overflow\$_DFF_P_ SDFHx1_ASAP7_75t_L clk"]
+set lines [linsert $lines $position "  u_sa.p5_low_top\$_DFF_P_ SDFHx1_ASAP7_75t_L clk"]
 set out [open $build_dir/scan_chains.txt w]
 puts $out [join $lines \n]
 close $out
@@ -326,8 +401,10 @@ set_case_analysis 0 [get_ports scan_en]
 say "setup SS wns [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 1] ps"
 say "hold FF wns [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 1] ps"
 sta::redirect_string_begin
-report_checks -through [get_nets u_sa.seq_overflow] -path_delay max -digits 1
-report_checks -to [get_pins {u_sa.p5_sa_invalid$_DFF_P_/D}] -path_delay max -digits 1
+report_checks -to [get_pins {u_sa.p5_low_top$_DFF_P_/D}] -path_delay max -digits 1
 report_checks -to [get_pins {u_sa.fwd_valid$_SDFFE_PN0P_/D}] -path_delay max -digits 1
-report_checks -to [get_pins {u_sa.p5_seq_overflow$_DFF_P_/D}] -path_delay min -digits 1
+report_checks -to [get_pins {u_sa.p4_fwd_hit$_DFF_P_/D}] -path_delay max -digits 1
+report_checks -through [get_nets p1_seq_wr] -path_delay max -digits 1
+report_checks -through [get_nets u_sa.seq_overflow] -path_delay max -digits 1
+report_checks -to [get_pins {u_sa.p5_low_top$_DFF_P_/D}] -path_delay min -digits 1
 say [sta::redirect_string_end]
