@@ -53,7 +53,7 @@ diff -ru a/rtl/ipse_sa.sv b/rtl/ipse_sa.sv
    logic        fwd_valid;
    logic [9:0]  fwd_sa;
    logic [63:0] fwd_count;          // outbound counter of fwd_sa
-+  logic        count_stop;         // P6: this outbound packet's counter holds (see P6 SEQUENCE OVERFLOW)
++  logic        p5_count_stop;      // the P5 packet's counter holds (see P6 SEQUENCE OVERFLOW)
  
    // P4 EARLY CHECKS
    logic       header_fail;
@@ -62,7 +62,7 @@ diff -ru a/rtl/ipse_sa.sv b/rtl/ipse_sa.sv
    assign header_fail    = ~p3_header_ok | (p3_hit & p3_dir & ~p3_esp);
    assign protect        = p3_hit & (p3_action == 2'd0) & ~header_fail;
 -  assign fwd_hit        = fwd_valid & (fwd_sa == p3_sa);
-+  assign fwd_hit        = fwd_valid & ~count_stop & (fwd_sa == p3_sa);
++  assign fwd_hit        = fwd_valid & ~p5_count_stop & (fwd_sa == p3_sa);
    assign context_table  = tbl_table == 3'd1;
    assign sequence_table = tbl_table == 3'd2;
  
@@ -71,48 +71,38 @@ diff -ru a/rtl/ipse_sa.sv b/rtl/ipse_sa.sv
      end else if (fwd_load) begin
        fwd_valid <= p4_seq_write | advance;
 -    end else if (odd_go & p4_valid & fwd_drop) begin
-+    end else if ((odd_go & p4_valid & fwd_drop) | (even_go & p4_valid & count_stop)) begin
++    end else if ((odd_go & p4_valid & fwd_drop) | (even_go & p4_valid & p5_count_stop)) begin
        fwd_valid <= 1'b0;
      end
    end
-@@ -540,6 +542,7 @@
-   logic [1:0]  p5_gen;
-   logic [31:0] p5_spi;
-   logic [31:0] p5_top_high;
-+  logic        p5_low_top;         // the count's low half is 2^32 - 1
-   logic        p5_high_up;
-   logic        p5_high_down;
-   logic        p5_high_same;
-@@ -559,6 +562,7 @@
+@@ -559,6 +561,7 @@
      p5_gen         <= ctx_rdata[12:11];
      p5_spi         <= ctx_rdata[63:32];
      p5_top_high    <= seq_rdata[127:96];
-+    p5_low_top     <= &base_count[31:0];
++    p5_count_stop  <= p4_outbound & ~ctx_esn & (&base_count[31:0]);
      p5_high_up     <= high_up;
      p5_high_down   <= high_down;
      p5_high_same   <= high_same;
-@@ -598,6 +602,20 @@
+@@ -598,6 +601,18 @@
    assign window_pass = p5_esn ? picked_pass[0] : picked_pass[1];
    assign replay_fail = p4_inbound & ~window_pass;
  
 +  // P6 SEQUENCE OVERFLOW
 +  // With ESN clear, an outbound packet that finds the count's low half at
-+  // 2^32 - 1 leaves as SEQ_OVERFLOW and the count holds. The case is decided
-+  // here from P5 registers, a cycle after P5 loaded the forward register:
-+  // the write-back is skipped, the forward entry is cleared in this even
-+  // slot, and the packet in P3, which is captured into P4 in this slot, takes
-+  // no forward hit, so it reads the count that the banks still hold. P5 only
-+  // registers whether the low half is all ones, so no late context bit meets
-+  // the count there.
++  // 2^32 - 1 leaves as SEQ_OVERFLOW and the count holds. P5 only registers
++  // the case, and it is acted on here, a cycle after P5 loaded the forward
++  // register: the write-back is skipped, the forward entry is cleared in
++  // this even slot, and the packet in P3, which is captured into P4 in this
++  // slot, takes no forward hit, so it reads the count that the banks still
++  // hold. The forward entry's load and the P5 flags stay as in the base.
 +  logic seq_overflow;
 +
-+  assign count_stop   = p4_outbound & ~p5_esn & p5_low_top;
-+  assign seq_overflow = count_stop & ~p5_sa_invalid;
++  assign seq_overflow = p5_count_stop & ~p5_sa_invalid;
 +
    // P6 DECISION
    logic       packet;
    logic [3:0] reason;
-@@ -606,8 +624,12 @@
+@@ -606,8 +621,12 @@
  
    assign packet = p4_valid & ~p4_pseudo;
  
@@ -126,7 +116,7 @@ diff -ru a/rtl/ipse_sa.sv b/rtl/ipse_sa.sv
        reason = p4_reason;
      end else if (p5_sa_invalid) begin
        reason = REASON_SA_INVALID;
-@@ -652,8 +674,9 @@
+@@ -652,8 +671,9 @@
    assign ctx_wr_mark = context_write_now;
    assign ctx_wr_sa   = p4_sa;
  
@@ -134,7 +124,7 @@ diff -ru a/rtl/ipse_sa.sv b/rtl/ipse_sa.sv
 -  assign seq_wr      = even_go & p4_valid & ((p4_outbound & ~p5_sa_invalid) | p4_seq_write);
 +  // The forward register still holds this packet's counter during P6. A
 +  // counter that holds is not written back.
-+  assign seq_wr      = even_go & p4_valid & ((p4_outbound & ~p5_sa_invalid) | p4_seq_write) & ~count_stop;
++  assign seq_wr      = even_go & p4_valid & ((p4_outbound & ~p5_sa_invalid) | p4_seq_write) & ~p5_count_stop;
    assign seq_wr_sa   = p4_sa;
    assign seq_wr_data = {fwd_count, 64'd0};
  

@@ -226,7 +226,7 @@ log_step "repair setup"
 
 set hold_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 
 # The resizer leaves some inputs of the header store short of hold (RSZ-0064)
 # although they have over 100 ps of setup slack. Each such pin gets a delay

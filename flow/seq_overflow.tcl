@@ -5,13 +5,12 @@
 # scan chain. Only the nets on new cells and the nets whose pins changed are
 # routed again.
 #
-#   p5_low_top   D = p4_fwd_hit ? &fwd_count[31:0] : &bank_count[31:0]
-#   count_stop     = p4_outbound & ~p5_esn & p5_low_top
-#   seq_overflow   = count_stop & ~p5_sa_invalid
-#   p4_fwd_hit   D = old D & ~count_stop
-#   fwd_valid    D = old D & ~(even_go & p4_valid & count_stop)
-#   seq_wr         = old seq_wr & ~count_stop
-#   reason         = seq_overflow ? 10 : old reason
+#   p5_count_stop D = p4_outbound & ~ctx_esn & (p4_fwd_hit ? &fwd_count[31:0] : &bank_count[31:0])
+#   seq_overflow    = p5_count_stop & ~p5_sa_invalid
+#   p4_fwd_hit    D = old D & ~p5_count_stop
+#   fwd_valid     D = old D & ~(even_go & p4_valid & p5_count_stop)
+#   seq_wr          = old seq_wr & ~p5_count_stop   (at the even-slot input of its last gate)
+#   reason          = seq_overflow ? 10 : old reason
 source [file dirname [info script]]/load.tcl
 set base_db [expr {[info exists ::env(ECO_BASE_DB)] ? $::env(ECO_BASE_DB) : "$root/build/$design/6_final.odb"}]
 set base_chains [file join [file dirname $base_db] scan_chains.txt]
@@ -67,7 +66,6 @@ proc driver_of {net} {
 set fwd_hit_flop   [inst_of {u_sa.p4_fwd_hit$_DFF_P_}]
 set outbound_flop  [inst_of {u_sa.p4_outbound$_DFF_P_}]
 set invalid_flop   [inst_of {u_sa.p5_sa_invalid$_DFF_P_}]
-set esn_flop       [inst_of {u_sa.tag_esn$_DFF_P_}]
 set p4_valid_flop  [inst_of {u_sa.p4_valid$_SDFFE_PN0P_}]
 set slot_flop      [inst_of {u_sa.slot$_SDFF_PN1_}]
 set valid_flop     [inst_of {u_sa.fwd_valid$_SDFFE_PN0P_}]
@@ -87,7 +85,7 @@ if {$seq_wr eq "NULL"} {
 set fwd_hit_n      [pin_net $fwd_hit_flop QN]
 set outbound_n     [pin_net $outbound_flop QN]
 set invalid_n      [pin_net $invalid_flop QN]
-set esn_n          [pin_net $esn_flop QN]
+set ctx_esn        [net_of [bit p1_ctx_rdata 13]]
 set p4_valid_n     [pin_net $p4_valid_flop QN]
 set slot_n         [pin_net $slot_flop QN]
 set fwd_count_n {}
@@ -149,33 +147,33 @@ set bank_half1 [wire seq_overflow_bank_half1]
 cell seq_overflow_bank_half0 AND4x1 A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] D [lindex $groups 3] Y $bank_half0
 cell seq_overflow_bank_half1 AND4x1 A [lindex $groups 4] B [lindex $groups 5] C [lindex $groups 6] D [lindex $groups 7] Y $bank_half1
 
-# P5 flop: the low half of the count at its top, from the forward register
-# on a forward hit and from the bank otherwise. It hangs on the clock leaf
-# and scan enable of p5_sa_invalid and goes ahead of it in its chain.
+# P5 flop: the count stops for an outbound packet of an SA without ESN
+# whose low half is at its top, from the forward register on a forward hit
+# and from the bank otherwise. ctx_esn, the latest input, meets only the
+# last gate. The flop hangs on the clock leaf and scan enable of
+# p5_sa_invalid and goes ahead of it in its chain.
 set fwd_hit [wire seq_overflow_fwd_hit]
 cell seq_overflow_fwd_hit INVx1 A $fwd_hit_n Y $fwd_hit
 set low_top [wire seq_overflow_low_top]
 cell seq_overflow_low_top AO32x1 A1 $bank_half0 A2 $bank_half1 A3 $fwd_hit_n B1 $fwd_hit B2 $fwd_full Y $low_top
-set top_flop_name {u_sa.p5_low_top$_DFF_P_}
-set low_top_n [wire seq_overflow_p5_low_top_n]
-set chain_in [pin_net $invalid_flop SI]
-set top_flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] $top_flop_name]
-lappend added $top_flop
-[$top_flop findITerm CLK] connect [pin_net $invalid_flop CLK]
-[$top_flop findITerm SE] connect [pin_net $invalid_flop SE]
-[$top_flop findITerm D] connect $low_top
-[$top_flop findITerm QN] connect $low_top_n
-[$invalid_flop findITerm SI] disconnect
-[$top_flop findITerm SI] connect $chain_in
-[$invalid_flop findITerm SI] connect $low_top_n
-
-# P6: the count stops for an outbound SA without ESN
-set esn [wire seq_overflow_esn]
-cell seq_overflow_esn INVx1 A $esn_n Y $esn
-set stop [wire u_sa.count_stop]
-cell seq_overflow_stop NOR3x1 A $outbound_n B $esn C $low_top_n Y $stop
+set low_top_n [wire seq_overflow_low_top_n]
+cell seq_overflow_low_top_n INVx1 A $low_top Y $low_top_n
+set stop_next [wire seq_overflow_stop_next]
+cell seq_overflow_stop_next NOR3x1 A $low_top_n B $outbound_n C $ctx_esn Y $stop_next
+set stop_flop_name {u_sa.p5_count_stop$_DFF_P_}
 set stop_n [wire seq_overflow_stop_n]
-cell seq_overflow_stop_n OR3x1 A $outbound_n B $esn C $low_top_n Y $stop_n
+set chain_in [pin_net $invalid_flop SI]
+set stop_flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] $stop_flop_name]
+lappend added $stop_flop
+[$stop_flop findITerm CLK] connect [pin_net $invalid_flop CLK]
+[$stop_flop findITerm SE] connect [pin_net $invalid_flop SE]
+[$stop_flop findITerm D] connect $stop_next
+[$stop_flop findITerm QN] connect $stop_n
+[$invalid_flop findITerm SI] disconnect
+[$stop_flop findITerm SI] connect $chain_in
+[$invalid_flop findITerm SI] connect $stop_n
+set stop [wire u_sa.p5_count_stop]
+cell seq_overflow_stop INVx1 A $stop_n Y $stop
 
 # Forward hit of the packet captured into P4 in this slot
 set hit_old [pin_net $fwd_hit_flop D]
@@ -185,23 +183,45 @@ cell seq_overflow_hit_next AND2x2 A $hit_old B $stop_n Y $hit_next
 [$fwd_hit_flop findITerm D] connect $hit_next
 
 # Forward entry cleared in the even slot
-set even_valid [wire seq_overflow_even_valid]
-cell seq_overflow_even_valid NOR3x1 A $slot_n B $hold C $p4_valid_n Y $even_valid
 set keep [wire seq_overflow_valid_keep]
-cell seq_overflow_valid_keep NAND2x1 A $even_valid B $stop Y $keep
+cell seq_overflow_valid_keep OR4x1 A $slot_n B $hold C $p4_valid_n D $stop_n Y $keep
 set valid_old [pin_net $valid_flop D]
 set valid_next [wire seq_overflow_valid_next]
 cell seq_overflow_valid_next AND2x2 A $valid_old B $keep Y $valid_next
 [$valid_flop findITerm D] disconnect
 [$valid_flop findITerm D] connect $valid_next
 
-# Write-back skipped. The old driver moves to a new net, so every load of
-# seq_wr keeps its net.
-set driver [driver_of $seq_wr]
-set wr_old [wire seq_overflow_wr_old]
-$driver disconnect
-$driver connect $wr_old
-cell seq_overflow_wr AND2x2 A $wr_old B $stop_n Y $seq_wr
+# Write-back skipped. The stop enters at the even-slot input of seq_wr's
+# last gate, which has the most setup to spare: on R32 that input had 110
+# ps and the gate's output 18.5 ps, which an AND2 after it took to -3.2 ps
+# in the estimate before routing. The stop comes straight from its flop,
+# since three gates from the P5 flops took that path to -28.4 ps.
+proc cone_has {net target depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst getName] eq $target} { return 1 }
+    if {$depth == 0 || [[$inst getMaster] isSequential]} { return 0 }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [cone_has [$input getNet] $target [expr {$depth - 1}]]} { return 1 }
+    }
+  }
+  return 0
+}
+set wr_gate [[driver_of $seq_wr] getInst]
+set slot_pins {}
+foreach iterm [$wr_gate getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set net [$iterm getNet]
+  if {[cone_has $net {u_sa.slot$_SDFF_PN1_} 3] && ![cone_has $net {u_sa.p4_valid$_SDFFE_PN0P_} 3]} { lappend slot_pins $iterm }
+}
+if {[llength $slot_pins] != 1} { error "seq_overflow: [llength $slot_pins] inputs of [$wr_gate getName] come from the slot alone" }
+set slot_pin [lindex $slot_pins 0]
+set even_stop [wire seq_overflow_even_stop]
+cell seq_overflow_wr AND2x2 A [$slot_pin getNet] B $stop_n Y $even_stop
+$slot_pin disconnect
+$slot_pin connect $even_stop
+say "write-back: the stop enters at [$wr_gate getName]/[[$slot_pin getMTerm] getName]"
 
 # Reason 10 over the old code: bits 3 and 1 set, bits 2 and 0 cleared
 set overflow [wire u_sa.seq_overflow]
@@ -312,9 +332,9 @@ foreach corner $corners {
 read_constraints $root/constraints/func.sdc
 set_case_analysis 0 [get_ports scan_en]
 set route_margin 15.0
-set endpoints [get_pins {u_sa.p5_low_top$_DFF_P_/D u_sa.fwd_valid$_SDFFE_PN0P_/D u_sa.p4_fwd_hit$_DFF_P_/D}]
-foreach net [list p1_seq_wr {*}[lmap index {0 1 2 3} { bit u_sa.reason $index }]] {
-  foreach iterm [[net_of $net] getITerms] {
+set endpoints [get_pins {u_sa.p5_count_stop$_DFF_P_/D u_sa.fwd_valid$_SDFFE_PN0P_/D u_sa.p4_fwd_hit$_DFF_P_/D}]
+foreach net [list $seq_wr {*}[lmap index {0 1 2 3} { net_of [bit u_sa.reason $index] }]] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { lappend endpoints [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
   }
 }
@@ -322,12 +342,15 @@ set judged {}
 foreach pin $endpoints {
   set path [lindex [find_timing_paths -through $pin -path_delay max -sort_by_slack -group_path_count 1] 0]
   if {$path eq ""} { error "seq_overflow: no path through [get_full_name $pin]" }
-  lappend judged [list [get_full_name $pin] [expr {[get_property $path slack] * 1e12}]]
+  lappend judged [list [get_full_name $pin] [get_property $path slack]]
 }
 set worst [tcl::mathfunc::min {*}[lmap row $judged { lindex $row 1 }]]
 say "before routing (edited nets estimated, the rest extracted): worst setup through the changed pins [format %.1f $worst] ps"
 foreach row [lsort -real -index 1 $judged] { say [format "  %-50s %7.1f" {*}$row] }
 say "  setup SS wns [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 1] ps, hold FF wns [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 1] ps"
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+say [sta::redirect_string_end]
 if {$worst < $route_margin} {
   check_fail "setup through the changed pins is [format %.1f $worst] ps before routing, under the $route_margin ps held for the route"
   finish_checks seq_overflow $stage
@@ -371,7 +394,7 @@ if {$position < 0 || $header eq ""} { error "seq_overflow: p5_sa_invalid is in n
 set fields [split [lindex $lines $header]]
 lset fields 4 [expr {[lindex $fields 4] + 1}]
 lset lines $header [join $fields]
-set lines [linsert $lines $position "  u_sa.p5_low_top\$_DFF_P_ SDFHx1_ASAP7_75t_L clk"]
+set lines [linsert $lines $position "  u_sa.p5_count_stop\$_DFF_P_ SDFHx1_ASAP7_75t_L clk"]
 set out [open $build_dir/scan_chains.txt w]
 puts $out [join $lines \n]
 close $out
@@ -401,10 +424,10 @@ set_case_analysis 0 [get_ports scan_en]
 say "setup SS wns [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 1] ps"
 say "hold FF wns [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 1] ps"
 sta::redirect_string_begin
-report_checks -to [get_pins {u_sa.p5_low_top$_DFF_P_/D}] -path_delay max -digits 1
+report_checks -to [get_pins {u_sa.p5_count_stop$_DFF_P_/D}] -path_delay max -digits 1
 report_checks -to [get_pins {u_sa.fwd_valid$_SDFFE_PN0P_/D}] -path_delay max -digits 1
 report_checks -to [get_pins {u_sa.p4_fwd_hit$_DFF_P_/D}] -path_delay max -digits 1
-report_checks -through [get_nets p1_seq_wr] -path_delay max -digits 1
+report_checks -through [get_nets [$seq_wr getName]] -path_delay max -digits 1
 report_checks -through [get_nets u_sa.seq_overflow] -path_delay max -digits 1
-report_checks -to [get_pins {u_sa.p5_low_top$_DFF_P_/D}] -path_delay min -digits 1
+report_checks -to [get_pins {u_sa.p5_count_stop$_DFF_P_/D}] -path_delay min -digits 1
 say [sta::redirect_string_end]

@@ -13,7 +13,7 @@ gds = "build/ipse_eco/6_final.gds"
 [frozen]
 start = "build/ipse/6_final.odb"
 keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["u_sa.p5_low_top$_DFF_P_"]
+except = ["u_sa.p5_count_stop$_DFF_P_"]
 reason = "the ECO's one new flop joins the P5 clock leaf of u_sa.p5_sa_invalid"
 
 # ECO SIZE

@@ -46,7 +46,8 @@ R36), and no sign-off run of `signoff/ipse_eco.toml` was made; `signoff/pending`
 | pass-1 latency | 9 cycles | 8 | bench `latency`, RTL of 3281fb7 |
 | pass-2 latency | 7 cycles | 7 | bench `latency`, RTL of 3281fb7 |
 | utilization at floorplan | 52% | 51.99% over the L (W 193.32 um) | R25 |
-| cells | about 50,000 (ceiling 100,000) | 64,933 at synthesis (sign-off count) | R25 |
+| cells | about 50,000 (ceiling 100,000); the plan corrected the size to 58,000 at the first synthesis | 64,933 at synthesis (sign-off count). The RTL timing rounds moved it from 60,675 (R09) to 66,654 (R12) and back to 63,976 (R18, rounds 4 and 5) and 64,933 (R25, round 7) | R25 |
+| layers | M1 to M7 for signal, M8 and M9 for power | signal on M1 to M7; power on M8 and M9 and on narrow M7 straps (7% of M7's tracks over the rows), because a grid on M8 and M9 alone read 12.7% static drop on VDD in a probe | R32 |
 | SLVT share | 28% of cells | 4.63% (3,899 of 84,141 cells) | R32 |
 | skew between `clk` and `axi_clk` | within 50 ps | -0.5 ps at SS, 27.0 ps at FF (mean register arrivals, sign-off parasitics) | R32 |
 | port registers against the mean arrival | 5% of the period (41.65 ps, `axi_clk` 83.3 ps) | `clk` 38.1 ps at SS (`p0_meta`, early), 33.1 ps at TT, 38.9 ps at FF (`fwd_data[200]`, late), all 3,202 within (R29: 51.3 ps at FF, 52 over); `axi_clk` 8.1 ps at most | R32 |
@@ -78,12 +79,21 @@ committed files.
 | `make bench` | every testbench run of `design.json` in Verilator |
 | `make xcheck` | the four-state check of the control outputs after reset (Icarus) |
 | `make model` | the two protocol models (Rumur), outside CI |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `finish` | one flow stage each, with a checkpoint in `build/ipse/`; a stage reruns when the content of its inputs changes; `eco` to `eco5` are the rounds of the repair stage on the routed database (the first two route the whole block again, the rest keep the wires; each extracts its input in a session of its own; `eco4` makes the Vt swaps that keep every wire first and judges them on the extraction, and fails on any route violation; `eco5` makes those swaps again on `eco4`'s routed output, with no routing) |
-| `make signoff` | the whole flow, `signoff run signoff/ipse.toml`, then the own checks (`make own-checks`: four-state check, scan shift, SLVT share, floorplan and pin targets on the final database, clock skew between the domains) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `eco4`, `eco5`, `finish` | one flow stage each, with a checkpoint in `build/ipse/`; a stage reruns when the content of its inputs changes, and each stage's wall time goes to `build/ipse/logs/stage_times.txt`. `route` is the only whole-block route and starts its detailed route only when the global-route estimate is within 50 ps of setup and 10 ps of hold. `eco` and `eco4` are the repair stage's rounds on the routed database: both keep every wire that their edits leave alone and extract their input in a session of their own; `eco4` makes the Vt swaps that keep every wire first, judges them on the extraction, and fails on any route violation; `eco5` makes those swaps again on `eco4`'s routed output, with no routing |
+| `make signoff` | the whole flow of both revisions, `signoff run` on `signoff/ipse.toml` and `signoff/ipse_eco.toml` side by side, then the own checks of both (`make own-checks`: four-state check, scan shift, SLVT share, floorplan and pin targets on the final database, clock skew between the domains; `make eco-own-checks` the same on the revision) |
 | `make eco-src`, `eco-synth`, `eco-seq`, `eco-finish` | the ECO revision: the patches of `eco/` applied to a copy in `build/eco/src`, its synthesis, the ECO stage on `build/ipse/6_final.odb` and its finish in `build/ipse_eco/`; `make signoff` runs them, `signoff/ipse_eco.toml` and the own checks on the revision (`make eco-own-checks`) |
 | `make views` | the hand-off views from the final database: Liberty and SPEF per corner, abstract LEF, SDC; `make finish` writes the GDS, DEF and netlist |
 
 CI is `.ci/run`, which runs `make ci` on a clean checkout.
+
+## Integration notes
+
+- Layers: signals use M1 to M7. The supply grid uses M8 and M9 and, beyond the specification's
+  layer split, narrow supply straps on M7 (0.16 um, every 3.2 um between the nets, 7% of M7's
+  tracks over the rows). A grid on M8 and M9 alone read 12.7% static drop on VDD in a probe
+  on R12's cells against the 3% target, because the SRAM stripes then reach the mesh only
+  through one-cut stacks at the M9 crossings. The block's M7 is therefore not free for routing
+  over the block at the top level.
 
 ## Layout of the repository
 
