@@ -144,3 +144,41 @@ Second reading
      - The core side holds the access and is not reset by ``rst_axi_n``; the AXI4-Lite readies stay
        low until it ends, and its response is discarded.
      - ``reset``: AXI4-Lite reset with an access waiting behind ``desc_ready`` low
+
+ECO revision
+------------
+
+Before the registered form of the sequence overflow was built, one reader who had not written it
+read the changed part of ``ipse_sa`` against the requirements and the interface note as the patch
+changes it, with its own simulations on a copy of the bench. No case was found in which the RTL
+gives a wrong reason, counter or sequence number. Two rows came out of the reading. The reader
+also worked through, by reading, that P4 and P5 hold the same packet in every even cycle with ``p4_valid``, held
+frames included, and that a stale stop while P4 holds a bubble only meets a cleared forward entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The bench reached the overflow decision only six times and never read the sequence word
+       right behind it. A mutant that lets a table 2 read keep its forward hit in the stop's slot
+       passed every run: with SA 64 at 0xFFFF_FFFE, two packets one frame apart and then a table 2
+       read, the read returned 0x00000001_00000000 instead of 0x00000000_FFFFFFFF.
+     - medium
+     - Phases for the case, written by the reader, joined the ``replay`` run in the revision's
+       bench patch (the locked limits allow 12 bench runs, so no run was added).
+     - ``replay``, its last phases: one SA at full rate with table reads racing it, mixed SAs
+       with back-pressure, gaps, reads and counter writes, ESN set while the counter holds, an
+       invalid SA at the top
+   * - E2
+     - The interface note ended the held state only with a write of the sequence word. A context
+       write that enables extended sequence numbers ends it too, and the next packet takes
+       0x00000001_00000000; a verifier working from the note would expect the overflow to go on.
+     - low
+     - The note names both ways out.
+     - ``replay``: the phase that sets ESN while the counter holds

@@ -15,22 +15,35 @@ the paragraph under the sequence word). ``SEQ_OVERFLOW`` beats are not counted, 
 Change
 ------
 
-The check sits on the P5 sequence forward. The packet's count is the forward register's word on a
-forward hit and the merged bank word otherwise (``base_count``), so the check reads the low half of
-the same word that P5 increments:
+The packet's count is the forward register's word on a forward hit and the merged bank word
+otherwise (``base_count``). P5 registers whether the count stops, and the stop is acted on one
+cycle later, in the even slot in which P6 writes the count back:
 
 .. code-block:: systemverilog
 
-   count_at_top = p4_outbound & ~ctx_esn & (&base_count[31:0]);
-   seq_overflow = count_at_top & ~sa_invalid;
+   p5_count_stop <= p4_outbound & ~ctx_esn & (&base_count[31:0]);   // P5 register
+   seq_overflow   = p5_count_stop & ~p5_sa_invalid;
 
-An overflowing packet is then handled as a packet of an invalid SA already is. ``p5_sa_invalid``
-is set, so the P6 write-back of the sequence word and the tag are skipped, and the forward entry is
-dropped, so the next packet of the SA reads the bank, which still holds 2^32 - 1. Both use
-``count_at_top``, which leaves out ``sa_invalid``, because an invalid SA's packet drops the entry
-and skips the write-back anyway and ``sa_invalid`` is the latest input of P5. A new P5 flop,
-``p5_seq_overflow``, replaces the reason with 10 in P6. The count itself and its one-cycle loop do
-not change, and no stage is added, so both latencies stay as they are.
+In that slot the write-back of the sequence word is skipped, so the bank keeps 2^32 - 1, and the
+forward entry is cleared. The packet in P3, which is captured into P4 in the same slot, takes no
+forward hit, so it reads the count that the banks still hold and stops too. ``seq_overflow``
+replaces the reason with 10 in P6, ahead of every other reason (an overflow comes only from an
+outbound packet of a valid SA, whose early reason is none). The forward register's load, its
+incrementer loop and the P5 flags stay as in the base, and no stage is added, so both latencies
+stay as they are.
+
+A first form decided in P5 itself: the forward entry's load and ``p5_sa_invalid`` took the stop in
+the same cycle as the one-cycle forward. There the merged bank word (about 0.97 ns at SS),
+``ctx_esn`` (1.05 ns) and ``sa_invalid`` (1.2 ns) met the count's top check before the P5 flops,
+and four routed variants of it (R33 to R36) missed setup at ``u_sa.fwd_valid`` by 22 to 76 ps.
+In the registered form only ``p5_count_stop`` sees late inputs, with ``ctx_esn`` at its last gate,
+and every action in the even slot starts at a flop.
+
+A later packet of the same SA is either the one that this slot captures, whose forward hit is
+killed, or comes later and finds the entry cleared. The bench's ``replay`` run sends packets of one
+SA back to back (forward hits) and after a gap (bank reads) into the stop, then writes the
+sequence word and checks that the count resumes. It fails on the RTL with any one of the three
+actions taken out (hand mutants: no forward-hit kill, no entry clear, no write-back skip).
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +65,10 @@ Netlist change
 --------------
 
 The stage finds every object by its name in the base netlist and stops if one is missing. Flops
-keep their RTL names through synthesis, and the few combinational nets that it reads carry RTL
-names too (``u_sa.sa_invalid``, ``u_sa.reason``, ``p1_seq_rdata``, ``p1_ctx_rdata``).
+keep their RTL names through synthesis, and the combinational nets that it reads carry RTL names
+too (``p1_seq_rdata``, ``p1_ctx_rdata``, ``p1_hold``, ``u_sa.reason``). The placement stage removes
+the mapper's buffer on ``p1_seq_wr``, so the stage takes the net that fed that buffer in the
+synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -65,43 +80,40 @@ names too (``u_sa.sa_invalid``, ``u_sa.reason``, ``p1_seq_rdata``, ``p1_ctx_rdat
      - 10 OR4, 1 NOR2
      - QN of ``u_sa.seq_wr_data[95:64]`` (``fwd_count``)
    * - bank word's low half all ones, in two halves
-     - 16 NAND2, 8 NOR2, 4 NAND2, 2 NOR2
+     - 10 AND4
      - ``p1_seq_rdata[95:64]``
-   * - ``count_at_top``, from the word that the forward hit picks
-     - 1 INV, 1 NOR2, 2 NAND3, 1 NAND2, 2 AND2
+   * - the stop, from the word that the forward hit picks
+     - 2 INV, 1 AO32, 1 NOR3
      - QN of ``u_sa.p4_fwd_hit`` and ``u_sa.p4_outbound``, ``p1_ctx_rdata[13]`` (``ctx_esn``)
-   * - ``seq_overflow`` and the invalid flag
-     - 1 NOR2, 1 OR2
-     - ``u_sa.sa_invalid``
-   * - ``u_sa.p5_seq_overflow``
-     - 1 SDFHx1
+   * - ``u_sa.p5_count_stop``
+     - 1 SDFHx1, 1 INV
      - P5 clock leaf and scan enable of ``u_sa.p5_sa_invalid``
-   * - forward entry dropped
-     - 1 NAND2, 1 AND2
-     - ``count_at_top``, the forward clock gate's enable, the old D of ``u_sa.fwd_valid``
+   * - forward hit of the captured packet
+     - 1 AND2
+     - the old D of ``u_sa.p4_fwd_hit``
+   * - forward entry cleared in the even slot
+     - 1 OR4, 1 AND2
+     - QN of ``u_sa.slot`` and ``u_sa.p4_valid``, ``p1_hold``, the old D of ``u_sa.fwd_valid``
+   * - write-back skipped
+     - 1 AND2
+     - the even-slot input of the last gate of ``seq_wr``
    * - reason 10
-     - 1 INV, 2 OR2, 2 AND2
-     - the old drivers of ``u_sa.reason[3:0]``, which move to new nets
+     - 1 AND2, 1 NAND2, 2 OR2, 2 AND2
+     - QN of ``u_sa.p5_sa_invalid``, the old drivers of ``u_sa.reason[3:0]``, which move to new nets
 
-That is 58 cells, one of them a flop, against the 250 instances that the revision may add or move.
-The late inputs decide the structure. ``sa_invalid`` arrives at about 1.2 ns at SS and meets one
-gate before each P5 flop. The merged bank word arrives at about 0.97 ns, and a tree of two-input
-gates takes it to its halves in four levels. A first version took the forward entry's drop
-from ``seq_overflow`` and missed setup at ``fwd_valid`` by 35 ps (R33). With ``count_at_top`` and
-an AND4 tree on the bank word, the miss was 31 ps, all of it in the tree (R34). With the NAND2
-and NOR2 tree, ``ctx_esn`` (about 1.05 ns) still passed four gates before the drop and missed by
-22.2 ps (R35), the best of the four runs, and the stage's script is R35's. Moving ``ctx_esn`` to the
-last gate made it worse, -76.3 ps, since the tree's gates then drove longer wires (R36).
+That is 37 cells, one of them a flop, against the 250 instances that the revision may add or move.
+The write-back's stop enters at the even-slot input of ``seq_wr``'s last gate, because that
+gate's output had 18.5 ps of setup on R32 (into the sequence write buffer's retire select) and an
+AND2 after it would have taken the path below zero.
+
+Timing is judged before the detailed route, with the edited nets estimated from placement and
+every other net at the base's extraction; the stage routes only if every changed endpoint has 15
+ps of setup.
 
 Status
 ------
 
-The revision is not signed off. Setup at SS misses by 22.2 ps at ``u_sa.fwd_valid`` in the ECO
-stage's own extraction (R35), and no run of ``signoff run signoff/ipse_eco.toml`` on a routed ECO
-database has been made. Its function checks pass on the changed sources (design, bench,
-coverage, mutants). The next step is a sized or SLVT form of the drop's last four gates, or
-taking the drop from the forward register's next count, judged at global route before the
-detailed route.
+STATUS_PLACEHOLDER
 
 Layout
 ------

@@ -25,7 +25,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
 +With extended sequence numbers enabled the counter counts on through 64 bits. With them disabled,
 +a packet that finds the counter's low half at 2^32 - 1 leaves pass 1 as ``SEQ_OVERFLOW`` and the
 +counter holds, so every later packet of the SA does the same until software writes the sequence
-+word. Only the low half is compared, and the counter never carries into its high half.
++word or a context write enables extended sequence numbers. Only the low half is compared, and the counter never carries into its high half.
  
  An inbound packet carries the low 32 bits ``L`` of its sequence number. With extended sequence
  numbers disabled the number is ``{32'b0, L}``. With them enabled the high half is inferred from ``T``

@@ -1,3 +1,4 @@
+diff -ru a/model/ipse_model.sv b/model/ipse_model.sv
 --- a/model/ipse_model.sv
 +++ b/model/ipse_model.sv
 @@ -12,6 +12,7 @@
@@ -29,6 +30,7 @@
    // A clear or a read that races traffic is known only to lie between two totals
    function automatic void count_event(input int index);
      event_total[index] = event_total[index] + 32'd1;
+diff -ru a/tb/ipse_tb.sv b/tb/ipse_tb.sv
 --- a/tb/ipse_tb.sv
 +++ b/tb/ipse_tb.sv
 @@ -543,9 +543,9 @@
@@ -53,6 +55,15 @@
        count_event(EVENT_CPL_DROPPED + int'(meta[3:0]));
      end
      reason_seen[meta[3:0]] = reason_seen[meta[3:0]] + 1;
+@@ -3306,6 +3306,7 @@
+     wait_edges(1);
+     if (test_name == "replay") begin
+       test_replay();
++      test_overflow();
+       finish_run();
+     end
+   end
+diff -ru a/tb/ipse_tb_tests.svh b/tb/ipse_tb_tests.svh
 --- a/tb/ipse_tb_tests.svh
 +++ b/tb/ipse_tb_tests.svh
 @@ -804,17 +804,54 @@
@@ -169,3 +180,116 @@
      check_sa_words(22);
      check_sa_words(23);
      check_sa_words(20);
+@@ -1904,3 +1971,112 @@
+       check_sa_words(10'(sa_index));
+     end
+   endtask
++
++  // SEQUENCE OVERFLOW UNDER RACING TABLE ACCESSES, STALLS AND BUBBLES
++  task automatic overflow_reads(input logic [9:0] sa, input int count);
++    logic [127:0] word;
++    /*verilator unroll_disable*/
++    for (int i = 0; i < count; i++) begin
++      table_read_word(TABLE_SEQ_OUT, sa, 0, word);
++      wait_edges(random_range(0, 3));
++    end
++  endtask
++
++  task automatic test_overflow();
++    logic [9:0] sa;
++    logic [127:0] word;
++    start_block(8, 8);
++    default_modes();
++    configure_sa(60, 1'b0, 1'b0, {64'h0000_0000_FFFF_FFF0, 64'b0});
++    configure_sa(61, 1'b0, 1'b1, {64'h0000_0000_FFFF_FFF8, 64'b0});
++    configure_sa(64, 1'b0, 1'b0, {64'h0000_0000_FFFF_FFFE, 64'b0});
++    configure_sa(65, 1'b0, 1'b0, {64'h0000_0003_FFFF_FFFD, 64'b0});
++
++    // ONE SA AT FULL RATE, READS RACING IT
++    fork
++      begin
++        /*verilator unroll_disable*/
++        for (int i = 0; i < 120; i++) begin
++          void'(push_outbound(64, 1'b1));
++        end
++        wait_processed();
++      end
++      begin
++        wait_edges(20);
++        overflow_reads(64, 20);
++      end
++    join
++    drain();
++    check_sa_words(64);
++
++    // MIXED SAS WITH STALLS, BUBBLES, READS AND COUNTER REWRITES
++    /*verilator unroll_disable*/
++    for (int round = 0; round < 12; round++) begin
++      desc_mode = random_range(0, 1);
++      desc_percent = random_range(20, 90);
++      fwd_mode = random_range(0, 1);
++      fwd_percent = random_range(20, 90);
++      rx_gap_percent = random_range(0, 40);
++      fork
++        begin
++          /*verilator unroll_disable*/
++          for (int i = 0; i < 150; i++) begin
++            case (random_range(0, 9))
++              0, 1, 2, 3: sa = 10'd64;
++              4, 5: sa = 10'd60;
++              6: sa = 10'd61;
++              default: sa = 10'd65;
++            endcase
++            void'(push_outbound(sa, 1'b1));
++          end
++          wait_processed();
++        end
++        begin
++          wait_edges(random_range(0, 30));
++          overflow_reads(64, 6);
++          table_write_word(TABLE_SEQ_OUT, 64, 0, {32'(random_range(0, 2)), 32'hFFFF_FFFF - 32'(random_range(0, 3)), 64'b0});
++          overflow_reads(64, 4);
++          table_write_word(TABLE_SEQ_OUT, 60, 0, {32'h0, 32'hFFFF_FFFF - 32'(random_range(0, 5)), 64'b0});
++          overflow_reads(60, 4);
++          overflow_reads(65, 2);
++          table_write_word(TABLE_SEQ_OUT, 65, 0, {32'h0000_0003, 32'hFFFF_FFFF - 32'(random_range(0, 2)), 64'b0});
++        end
++      join
++      drain();
++      check_sa_words(60);
++      check_sa_words(64);
++      check_sa_words(65);
++    end
++
++    // ESN SET WHILE THE COUNTER HOLDS AT THE TOP
++    default_modes();
++    table_write_word(TABLE_SEQ_OUT, 64, 0, {64'h0000_0000_FFFF_FFFF, 64'b0});
++    /*verilator unroll_disable*/
++    for (int i = 0; i < 6; i++) begin
++      void'(push_outbound(64, 1'b1));
++    end
++    drain();
++    table_write_word(TABLE_CONTEXT, 64, 0, context_for(random32(), random32(), {22'(random32()), 10'd64}, 1'b1, 1'b0, 1'b1));
++    /*verilator unroll_disable*/
++    for (int i = 0; i < 6; i++) begin
++      void'(push_outbound(64, 1'b1));
++    end
++    drain();
++    check_sa_words(64);
++
++    // INVALID SA WITH THE COUNTER AT THE TOP
++    table_write_word(TABLE_SEQ_OUT, 60, 0, {64'h0000_0000_FFFF_FFFF, 64'b0});
++    table_write_word(TABLE_CONTEXT, 60, 0, context_for(random32(), random32(), {22'(random32()), 10'd60}, 1'b0, 1'b0, 1'b0));
++    /*verilator unroll_disable*/
++    for (int i = 0; i < 6; i++) begin
++      void'(push_outbound(60, 1'b1));
++      void'(push_outbound(64, 1'b1));
++    end
++    drain();
++    check_counters();
++    check_all_sas();
++    check_sa_words(60);
++    check_sa_words(61);
++    check_sa_words(64);
++    check_sa_words(65);
++  endtask
