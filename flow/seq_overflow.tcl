@@ -11,6 +11,7 @@
 #   fwd_valid     D = old D & ~(even_go & p4_valid & p5_count_stop)
 #   seq_wr          = old seq_wr & ~p5_count_stop   (at the even-slot input of its last gate)
 #   reason          = seq_overflow ? 10 : old reason
+#   tag_take        = old tag_take & ~seq_overflow
 source [file dirname [info script]]/load.tcl
 set base_db [expr {[info exists ::env(ECO_BASE_DB)] ? $::env(ECO_BASE_DB) : "$root/build/$design/6_final.odb"}]
 set base_chains [file join [file dirname $base_db] scan_chains.txt]
@@ -70,18 +71,24 @@ set p4_valid_flop  [inst_of {u_sa.p4_valid$_SDFFE_PN0P_}]
 set slot_flop      [inst_of {u_sa.slot$_SDFF_PN1_}]
 set valid_flop     [inst_of {u_sa.fwd_valid$_SDFFE_PN0P_}]
 set hold           [net_of p1_hold]
-# The placement stage removes the mapper's buffers, and with them the name
-# p1_seq_wr: the net is then the one that fed its buffer in the
-# synthesized netlist.
-set seq_wr [$block findNet p1_seq_wr]
-if {$seq_wr eq "NULL"} {
-  set handle [open [file join [file dirname $base_db] 1_synth.v]]
-  set netlist [read $handle]
-  close $handle
-  if {![regexp {BUF\w+ \S+ \(\s*\.A\((\S+)\),\s*\.Y\(p1_seq_wr\)\s*\);} $netlist -> feed]} { error "seq_overflow: no buffer drives p1_seq_wr in the synthesized netlist" }
-  unset netlist
-  set seq_wr [net_of $feed]
+# The placement stage removes the mapper's buffers, and with them some net
+# names: such a net is then the one that fed its buffer in the synthesized
+# netlist.
+proc synth_net {name} {
+  set net [$::block findNet $name]
+  if {$net ne "NULL"} { return $net }
+  if {![info exists ::synth_netlist]} {
+    set handle [open [file join [file dirname $::base_db] 1_synth.v]]
+    set ::synth_netlist [read $handle]
+    close $handle
+  }
+  if {![regexp "BUF\\w+ \\S+ \\(\\s*\\.A\\((\\S+)\\),\\s*\\.Y\\($name\\)\\s*\\);" $::synth_netlist -> feed]} {
+    error "seq_overflow: no net $name, and no buffer drives it in the synthesized netlist"
+  }
+  net_of $feed
 }
+set seq_wr         [synth_net p1_seq_wr]
+set tag_take       [synth_net tag_take]
 set fwd_hit_n      [pin_net $fwd_hit_flop QN]
 set outbound_n     [pin_net $outbound_flop QN]
 set invalid_n      [pin_net $invalid_flop QN]
@@ -240,6 +247,16 @@ foreach index {0 1 2 3} {
     cell seq_overflow_reason$index AND2x2 A $old B $overflow_n Y $net
   }
 }
+
+# Tag: a packet that stops takes none. Synthesis forms the take from the
+# early reason and the P5 flags, not from the reason's nets, so it is gated
+# on its own (equivalence on R37 found 2,654 reorder registers differing
+# without it).
+set driver [driver_of $tag_take]
+set take_old [wire seq_overflow_take_old]
+$driver disconnect
+$driver connect $take_old
+cell seq_overflow_take AND2x2 A $take_old B $overflow_n Y $tag_take
 global_connect
 say "cells added: [llength $added]"
 
@@ -333,7 +350,7 @@ read_constraints $root/constraints/func.sdc
 set_case_analysis 0 [get_ports scan_en]
 set route_margin 15.0
 set endpoints [get_pins {u_sa.p5_count_stop$_DFF_P_/D u_sa.fwd_valid$_SDFFE_PN0P_/D u_sa.p4_fwd_hit$_DFF_P_/D}]
-foreach net [list $seq_wr {*}[lmap index {0 1 2 3} { net_of [bit u_sa.reason $index] }]] {
+foreach net [list $seq_wr $tag_take {*}[lmap index {0 1 2 3} { net_of [bit u_sa.reason $index] }]] {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { lappend endpoints [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
   }

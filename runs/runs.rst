@@ -374,3 +374,24 @@ beside this file.
      - 0
      - as R32 plus the new cells
      - ``r33_seq_overflow_eco.rst``
+   * - R37
+     - 3281fb7 with the ECO patch of 70a8b17
+     - the ECO stage on R32's final database (stop registered in P5, acted on one slot later): 37
+       cells, judged before routing (+18.5 at the changed pins), routed, finished
+     - +0.5 (ECO stage's extraction, SS)
+     -
+     - +4.1 (FF)
+     - none
+     - 0
+     - as R32 plus the new cells
+     - ``r37_registered_stop.rst``
+   * - R38
+     - 3281fb7 with a same-cycle patch (top detected per source word)
+     - the ECO stage on R32's final database, judged before routing only: 84 cells
+     - +9.5 at the changed pins, -21.7 in the block (new loads on the SRAM outputs), estimated
+     -
+     - +4.1 (FF)
+     - not run
+     - not run
+     - as R32 plus the new cells
+     - ``r37_registered_stop.rst``

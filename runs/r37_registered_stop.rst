@@ -1,0 +1,95 @@
+R37 and R38: two new structures for the sequence overflow ECO on R32
+====================================================================
+
+R33 to R36 were four gate-level forms of one structure, in which the forward entry's drop and
+``p5_sa_invalid`` took the merged bank word, ``ctx_esn`` and ``sa_invalid`` in the same P5 cycle as
+the one-cycle forward. We count them as one attempt. Both new structures were judged before the
+detailed route, with the edited nets estimated from placement at 1.15 times the platform's wire
+RC and every other net at the base's extraction (``flow/extract.tcl`` in a session of its own,
+``flow/spef_merge.py``). On R32 that extraction reads +0.73 ps at SS (``u_csr.tbl_wdata[81]``),
+as sign-off did.
+
+Arrivals at SS on R32 that decide the structure:
+
+.. code-block:: text
+
+   seq_bank_rdata (SRAM outputs, bits 64 to 95)   723 to 768 ps
+   seq_buffer_rdata                               733 to 833 ps
+   p1_seq_pick[4:0]                               606 to 798 ps
+   p1_seq_rdata (merged word, bits 64 to 95)      922 to 971 ps
+   p1_ctx_rdata[13] (ctx_esn)                     1033 to 1047 ps
+
+R38: the top detected in each source word before the merge
+-----------------------------------------------------------
+
+The same-cycle structure with the low half's all-ones check on each of the four bank words and
+the buffer word, each ANDed with its pick, so that only the pick meets the check late; ``ctx_esn``
+at the last gate of ``count_at_top``. 84 cells. Judged before routing (``ECO_JUDGE_ONLY=1``, not
+routed):
+
+.. code-block:: text
+
+   u_sa.p5_seq_overflow$_DFF_P_/D        9.5
+   u_sa.p5_sa_invalid$_DFF_P_/D         24.9
+   u_sa.fwd_valid$_SDFFE_PN0P_/D        39.3
+   setup SS wns -21.7 ps  (u_reorder.q2_reason[1], -21.7; q2_reason[0], -19.7)
+
+The changed endpoints meet, but the 160 new loads on the SRAM outputs, the buffer word and the
+picks slow the base's paths through the merge by up to 22 ps. The structure was not taken further.
+
+R37: the stop registered in P5, acted on one slot later
+-------------------------------------------------------
+
+P5 registers ``p5_count_stop = p4_outbound & ~ctx_esn & (&base_count[31:0])``, and the even slot
+that writes the count back skips the write-back, clears the forward entry and kills the forward
+hit of the packet that it captures (``doc/eco.rst``). The first try registered only the low half's
+check (``p5_low_top``) and formed the stop from P5 flops in the even slot; before routing it read
+-28.4 ps at the sequence write buffer's retire select, through three gates from
+``u_sa.tag_esn`` into the last gate of ``seq_wr``, whose output had 18.5 ps on R32. With the whole
+stop in the flop, the judged and routed figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - before routing, ps
+     - routed, ps
+   * - ``u_sa.p5_count_stop`` D
+     - 55.3
+     - 50.0
+   * - ``u_sa.fwd_valid`` D
+     - 42.5
+     - 41.7
+   * - ``u_banks.g_bank[3].seq_retire_sel[10]`` (through ``seq_wr``)
+     - 18.5
+     - 18.4
+   * - ``u_sa.p4_fwd_hit`` D
+     - 348.6
+     - 355.8
+   * - whole block, setup SS
+     - +0.7
+     - +0.5
+   * - whole block, hold FF
+     - +4.1
+     - +4.1
+
+37 cells, one of them a flop (on the P5 clock leaf of ``p5_sa_invalid``, ahead of it in scan
+chain 11, now 942 flops). No old cell moved; the new cells lie within 1.23 um of their pins' mean.
+The incremental global route took the wires off the touched nets, and the detailed route, keeping
+every other wire, ended with 0 violations after 48 min 33 s at four threads (peak 20.9 GB). The
+hold check at the new flop's D reads +8.5 ps. The figures are the stage's own extraction.
+
+The finish stage (``FINISH_IN_STAGE=5_seq_overflow``) wrote the database, DEF, netlist, GDS, SPEF
+and SDC; its timing report afterwards was ended by the kernel's out-of-memory killer while two
+clock-tree probes and a sign-off run shared the machine, so it has no ``finish.rpt``.
+
+Function
+--------
+
+The bench's ``replay`` run (16 of 16 items with the design check) passes on the registered form,
+and fails on each of three hand mutants of it: forward hit not killed, entry not cleared,
+write-back not skipped. A fresh reading found a gap in the bench (a mutant that lets a table 2
+read keep its forward hit passed) and one in the interface note; both rows are in the design
+review (E1, E2), and the reader's overflow phases now end the ``replay`` run.
+
+.. image:: images/r37_eco.png
