@@ -38,6 +38,18 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  
  RC counters are 32 bits, wrap, and are cleared by any write to them (the write's data is ignored).
  An event in the cycle of the clearing write is counted after the clear.
+@@ -551,7 +557,10 @@
+   earlier beat waiting at the arbiter, to ``fwd_valid``. The budget is 7.
+ 
+ Packets held by back-pressure on ``desc_`` or ``fwd_``, or waiting for an earlier packet of their
+-queue, take longer; the budgets apply to the cases above.
++queue, take longer; the budgets apply to the cases above. Pass 1 also holds a frame (``rx_ready``
++low in a cycle that ends on an even edge) when the descriptor FIFO or the exception buffer may have
++no room, which exception beats that meet pass-2 beats at the forwarding output can bring about, and
++each held frame adds two cycles to every packet in pass 1.
+ 
+ Throughput
+ ----------
 diff -ru a/rtl/ipse_sa.sv b/rtl/ipse_sa.sv
 --- a/rtl/ipse_sa.sv
 +++ b/rtl/ipse_sa.sv

@@ -1,4 +1,9 @@
 source [file dirname [info script]]/load.tcl
+# Placement and the tree estimate at the platform's wire RC: at 1.15 times
+# it, the tree's port-register balance ended 158 to 230 ps late on both R25's
+# placement and a placement made at 1.15, against 48 ps at the platform's RC
+# on either thread count (probes on the tree stage, runs/r39_clean_make.rst).
+set signal_rc_scale 1.0
 read_stage 3_place
 read_constraints $root/constraints/func.sdc
 set_dont_use $dont_use
@@ -551,11 +556,10 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 # Margins from the bias measured between this stage's estimate and
-# sign-off. Setup: at 1.15 times the platform's signal RC the estimate's
-# mean difference from the extraction is about zero (flow/load.tcl), and
-# R31's route of a repaired database cost 13.1 ps at the worst path, so 15
-# ps are held. Hold: R25's tree read +1.5 ps at FF here and -23.4 ps at
-# sign-off after the route, so 25 ps are held.
+# sign-off. Setup holds 15 ps, the cost of R31's route at the worst path;
+# the rest of R25's bias (-28.1 ps here, -81.9 ps at sign-off after the
+# route) is left to the global-route repair at 1.15 times the RC. Hold: R25's
+# tree read +1.5 ps at FF here and -23.4 ps at sign-off, so 25 ps are held.
 repair_timing -setup -setup_margin 15 -skip_last_gasp
 
 # The kit's delay cells are kept out of mapping with the other xp sizes, but

@@ -1,4 +1,9 @@
 source [file dirname [info script]]/load.tcl
+# Placement and the tree estimate at the platform's wire RC: at 1.15 times
+# it, the tree's port-register balance ended 158 to 230 ps late on both R25's
+# placement and a placement made at 1.15, against 48 ps at the platform's RC
+# on either thread count (probes on the tree stage, runs/r39_clean_make.rst).
+set signal_rc_scale 1.0
 read_stage 2_2_pdn
 read_constraints $root/constraints/func.sdc
 set_dont_use $dont_use

@@ -11,7 +11,7 @@
 #   fwd_valid     D = old D & ~(even_go & p4_valid & p5_count_stop)
 #   seq_wr          = old seq_wr & ~p5_count_stop   (at the even-slot input of its last gate)
 #   reason          = seq_overflow ? 10 : old reason
-#   tag_take        = old tag_take & ~seq_overflow
+#   tag_take        = old tag_take & ~seq_overflow   (at an early input of its last gate)
 source [file dirname [info script]]/load.tcl
 set base_db [expr {[info exists ::env(ECO_BASE_DB)] ? $::env(ECO_BASE_DB) : "$root/build/$design/6_final.odb"}]
 set base_chains [file join [file dirname $base_db] scan_chains.txt]
@@ -251,12 +251,22 @@ foreach index {0 1 2 3} {
 # Tag: a packet that stops takes none. Synthesis forms the take from the
 # early reason and the P5 flags, not from the reason's nets, so it is gated
 # on its own (equivalence on R37 found 2,654 reorder registers differing
-# without it).
-set driver [driver_of $tag_take]
-set take_old [wire seq_overflow_take_old]
-$driver disconnect
-$driver connect $take_old
-cell seq_overflow_take AND2x2 A $take_old B $overflow_n Y $tag_take
+# without it). The take's last gate is an AND, so the overflow enters at its
+# input from p5_sa_invalid, which is early: an AND2 after the gate left its
+# loads 12.3 ps before routing.
+set take_gate [[driver_of $tag_take] getInst]
+if {![string match AND* [[$take_gate getMaster] getName]]} { error "seq_overflow: the take's last gate [$take_gate getName] is no AND" }
+set invalid_pins {}
+foreach iterm [$take_gate getITerms] {
+  if {[$iterm isInputSignal] && [cone_has [$iterm getNet] {u_sa.p5_sa_invalid$_DFF_P_} 1]} { lappend invalid_pins $iterm }
+}
+if {[llength $invalid_pins] != 1} { error "seq_overflow: [llength $invalid_pins] inputs of [$take_gate getName] come from p5_sa_invalid" }
+set take_pin [lindex $invalid_pins 0]
+set take_in [wire seq_overflow_take_in]
+cell seq_overflow_take AND2x2 A [$take_pin getNet] B $overflow_n Y $take_in
+$take_pin disconnect
+$take_pin connect $take_in
+say "tag: the overflow enters at [$take_gate getName]/[[$take_pin getMTerm] getName]"
 global_connect
 say "cells added: [llength $added]"
 
