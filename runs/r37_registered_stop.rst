@@ -92,4 +92,30 @@ write-back not skipped. A fresh reading found a gap in the bench (a mutant that 
 read keep its forward hit passed) and one in the interface note; both rows are in the design
 review (E1, E2), and the reader's overflow phases now end the ``replay`` run.
 
+Sign-off run on R37
+-------------------
+
+``signoff run signoff/ipse_eco.toml`` on R37's finished database (a worktree at fbedd9b, with
+R32 as the base) printed ``SIGNOFF FAIL ipse_eco: 22 passed``. Among the passes: frozen (7 of 7,
+so no old cell, clock-tree sink, port or pin changed beyond the listed flop), size, placement,
+lvs, drc, routing, electrical, corners, clocks, sdc and constrained; slack met at every corner and
+failed only on the stale pending row. The failures and their causes:
+
+.. code-block:: text
+
+   FAIL  equiv   fail registers: 2654 of 15064 registers' next states differ from the synthesised
+                 netlist: u_reorder.free_count[0], ...
+   FAIL  gatesim final/test=replay: drain timed out: 3459 pushed, 3459 sent, 3459 checked, 3 queued
+   FAIL  bench   replay: ERROR edge 38558: pass-1 latency 10 cycles for the packet accepted at edge
+                 38548, budget 9   (also coverage, mutants, gatesim synth)
+
+- Synthesis forms ``tag_take`` from the early reason and the P5 flags, not from the reason's nets
+  that the stage rewires, so an overflowing packet still took a tag and the reorder unit waited
+  for its completion. The stage now gates the take at the input of its last AND that comes from
+  ``p5_sa_invalid`` (R40).
+- The latency error is in the bench: a pass-1 hold for the exception buffer, which the overflow
+  phases' exception-heavy traffic brings about, fell during a racing table read and was counted
+  as the read's own skipped frame, so the packet lost the hold's exemption. The check now waits
+  for the access to end (bench patch), and the revision's interface note describes the hold.
+
 .. image:: images/r37_eco.png
