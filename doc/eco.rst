@@ -100,8 +100,15 @@ synthesized netlist.
    * - reason 10
      - 1 AND2, 1 NAND2, 2 OR2, 2 AND2
      - QN of ``u_sa.p5_sa_invalid``, the old drivers of ``u_sa.reason[3:0]``, which move to new nets
+   * - no tag for the stopping packet
+     - 1 AND2
+     - the input of ``tag_take``'s last gate (an AND) that comes from ``p5_sa_invalid``
 
-That is 37 cells, one of them a flop, against the 250 instances that the revision may add or move.
+That is 38 cells, one of them a flop, against the 250 instances that the revision may add or move.
+No base cell is resized or swapped (``cells_resized`` 0). Synthesis forms ``tag_take`` from the
+early reason and the P5 flags rather than from the reason's nets, so the tag is gated on its own;
+without it, equivalence on R37 found 2,654 reorder registers differing and the final netlist's
+bench run timed out waiting for completions.
 The write-back's stop enters at the even-slot input of ``seq_wr``'s last gate, because that
 gate's output had 18.5 ps of setup on R32 (into the sequence write buffer's retire select) and an
 AND2 after it would have taken the path below zero.
@@ -113,7 +120,12 @@ ps of setup.
 Status
 ------
 
-STATUS_PLACEHOLDER
+On R32's final database the stage added 38 cells with no old cell moved, judged 18.5 ps at the
+worst changed endpoint before routing, and routed with no violation (R40). The finish stage read
++0.6 ps of setup at SS and +4.1 ps of hold at FF. ``signoff run signoff/ipse_eco.toml --record``
+on that database printed ``SIGNOFF PASS ipse_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``; ``runs/signoff.csv`` holds its figures. The revision
+was built on R32; ``make signoff`` builds it on the base that ``make`` rebuilds, which no run has
+reached yet.
 
 Layout
 ------

@@ -1,5 +1,5 @@
-R37 and R38: two new structures for the sequence overflow ECO on R32
-====================================================================
+R37, R38 and R40: two new structures for the sequence overflow ECO on R32
+=========================================================================
 
 R33 to R36 were four gate-level forms of one structure, in which the forward entry's drop and
 ``p5_sa_invalid`` took the merged bank word, ``ctx_esn`` and ``sa_invalid`` in the same P5 cycle as
@@ -119,3 +119,48 @@ failed only on the stale pending row. The failures and their causes:
   for the access to end (bench patch), and the revision's interface note describes the hold.
 
 .. image:: images/r37_eco.png
+
+R40: the registered stop with the tag gated
+-------------------------------------------
+
+The ECO stage of 2135d40 and 3273a05 (6 threads) on R32, with the tag's take gated at the input
+of its last gate (``_104892_``, an AND5) that comes from ``p5_sa_invalid``. An AND2 after that gate
+had left its loads at 12.3 ps before routing, under the stage's 15 ps margin, and the stage stopped
+there without routing.
+
+.. code-block:: text
+
+   write-back: the stop enters at _104880_/C
+   tag: the overflow enters at _104892_/C
+   cells added: 38
+   old cells moved: 0; largest distance of a new cell from its pins' mean: 1.21 um
+   before routing (edited nets estimated, the rest extracted): worst setup through the changed pins 18.5 ps
+   detailed route violations: 0
+   scan chain 11: 942 flops
+   setup SS wns 0.6 ps
+   hold FF wns 4.1 ps
+
+Routed, ``p5_count_stop`` has 53.0 ps, ``fwd_valid`` 41.8 ps, the retire select behind ``seq_wr``
+18.5 ps, ``p4_fwd_hit`` 355.8 ps and the reason 441.2 ps; hold at the new flop is 8.8 ps. The
+detailed route kept every other wire and took 47 minutes at six threads beside other jobs. The
+finish stage read setup +0.6 ps at SS and hold +4.1 ps at FF.
+
+Sign-off of R40 (a worktree at 8c097e6, with R32 as the base):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed (survivors 93 and 103, control, as on the base)
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        6 of 6 items passed
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ipse_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's own checks on R40's final database, run by hand with the commands of
+``make eco-own-checks``: scan shift through all 16 chains, chain 11 with 942 flops (PASS), SLVT
+share 4.63% (3,899 of 84,179 cells), floorplan and pin targets (PASS), clock skew (PASS), four-state
+check of the changed RTL (PASS).

@@ -395,3 +395,24 @@ beside this file.
      - not run
      - as R32 plus the new cells
      - ``r37_registered_stop.rst``
+   * - R39
+     - 3281fb7, flow of 0ec8afc (clean make, 12 threads)
+     - clock tree, not usable (port registers up to 230 ps late, estimates at 1.15 times the RC)
+     - -68.3 (placed), -77.1 (tree)
+     - -4.68 (placed), -3.75 (tree)
+     - -192.0 (tree)
+     - not run
+     - not run
+     -
+     - ``r39_clean_make.rst``
+   * - R40
+     - 3281fb7 with the ECO patch of 3273a05
+     - the ECO stage on R32's final database (R37 with the tag's take gated): 38 cells, routed,
+       finished, one whole sign-off run with ``--record``: SIGNOFF PASS
+     - +0.6 (finish stage and sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - none
+     - 0
+     - as R32 plus the new cells
+     - ``r37_registered_stop.rst``

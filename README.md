@@ -14,25 +14,27 @@ L-shaped core, with the cipher cluster's notch to the northeast. The three polic
 row at the north face, the context and sequence banks surround the inner corner, and the counter
 banks and the completion buffer sit along the south and east faces.
 
-**R32 is signed off.** `signoff run signoff/ipse.toml --record` on R32's database printed
-`SIGNOFF PASS ipse: 28 passed` (frozen, antenna, rebuilt, levels, faults and record not
-applicable; the run wrote `runs/signoff.csv`), with `signoff/pending` empty. The RTL is frozen as
-of 3281fb7 (tag `rtl-freeze`; the plan's floorplan section gives the outline of record). R25 took
-that RTL through routing; R26 and R27 are the repair stage's first two rounds on it (each routing
-the whole block again), R28 and R29 its third round twice, R31 its fourth round on R29 and R32
-the swaps-only round on R31's routed output, the last four keeping the routed wires. `make` runs
-each round once, from R25's routing on; the third round ran twice by hand (R28, R29), so the
-signed-off database is that sequence's, and `runs/` records each step. Setup at SS passes by
-0.7 ps and hold at FF by 4.2 ps. `runs/runs.rst` has a record of each run.
+**R32 is signed off, but a clean `make` has not rebuilt it yet.** `signoff run signoff/ipse.toml
+--record` on R32's database printed `SIGNOFF PASS ipse: 28 passed` (frozen, antenna, rebuilt,
+levels, faults and record not applicable; the run wrote `runs/signoff.csv`). The RTL is frozen as
+of 3281fb7 (tag `rtl-freeze`; the plan's floorplan section gives the outline of record). R32 came
+from R25's route through repair rounds run partly by hand and twice (R26 to R32, `runs/`), with
+setup at SS 0.7 ps and hold at FF 4.2 ps to spare. The committed flow has since been cut to one
+whole-block route, with setup repaired at global route and two repair rounds that keep their
+wires (`make` table below), so `make` now builds a database that no run has signed off. The first
+clean run (R39, `runs/r39_clean_make.rst`) reached the clock tree, whose port-register balance
+failed with the tree and placement estimating at 1.15 times the platform's wire RC; placement and
+the tree went back to the platform's RC. The second pass repeated R25's placement and tree line
+for line; its tree could not be written when the disk filled, and the stage was running again
+when this revision was committed. No `make signoff` from a clean checkout has run to the end.
 
 **ECO revision.** The second customer's revision sends an outbound packet of an SA without extended
 sequence numbers whose counter is at 2^32 - 1 to the exception path with reason code 10
 (`SEQ_OVERFLOW`), and holds the counter. It is built as an ECO on the base's final database
 (`doc/eco.rst`): the RTL and bench changes are patches in `eco/`, and `flow/seq_overflow.tcl` adds
-58 cells, one of them a flop, with no old cell moved and the clock tree kept. **The ECO revision
-is not signed off:** its function checks pass on the changed sources, but setup at SS misses by
-22.2 ps at `u_sa.fwd_valid` in the ECO stage's own extraction (R35, the best of four runs, R33 to
-R36), and no sign-off run of `signoff/ipse_eco.toml` was made; `signoff/pending` lists it.
+the change as new cells with no old cell moved and the clock tree kept. P5 registers the stop, and
+the next even slot skips the write-back, clears the forward entry and withholds the forward hit
+and the tag. **The ECO revision on R32 is signed off:** `signoff run signoff/ipse_eco.toml --record` on R40's database printed `SIGNOFF PASS ipse_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, with frozen against R32, equivalence with the patched RTL, the final netlist on the bench, DRC and LVS among the passes. 38 cells were added, none moved or resized; sign-off reads 0.6 ps of setup and 4.6 ps of hold (`runs/signoff.csv`). Two structures were tried before it: R33 to R36 decided in P5 and missed setup by 22 to 76 ps, and R38 detected the counter's top in each bank word before the merge and slowed the merge by up to 22 ps (`runs/r37_registered_stop.rst`). The revision was built on R32, not on a base that `make` has rebuilt.
 
 ## Targets
 
@@ -60,9 +62,9 @@ R36), and no sign-off run of `signoff/ipse_eco.toml` was made; `signoff/pending`
 | final netlist on the bench | every bench run passes | 24 of 24 items, on the synthesised and the final netlist | R32 (sign-off gatesim) |
 | coverage | 90% lines and branches | 99.53% lines, 99.01% branches | R32's sign-off run, RTL of 3281fb7 |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | R32's sign-off run, RTL of 3281fb7 |
-| ECO size | at most 250 instances added or moved | 58 added, 0 moved (ECO stage's count) | R35 |
-| ECO setup at SS | slack 0 | -22.2 ps at `u_sa.fwd_valid` (ECO stage's extraction, not sign-off) | R35 |
-| ECO function checks | as the base | design, bench 16 of 16, coverage, mutants pass on the changed sources | `signoff run signoff/ipse_eco.toml --only design,bench,coverage,mutants` at 8f4c938 |
+| ECO size | at most 250 instances added or moved | 38 added, 0 moved, 0 resized | R40 (sign-off goals) |
+| ECO setup and hold | slack 0 at every corner | setup +0.6 ps, hold +4.6 ps (sign-off) | R40 |
+| ECO function checks | as the base | design, bench 16 of 16, coverage, mutants, gatesim 24 of 24, equivalence with the patched RTL | R40's sign-off run |
 Figures name the run that made them; `runs/runs.rst` gives each run's commit.
 
 ## Use
@@ -113,7 +115,35 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 
 ## Open items
 
-`signoff/pending` holds the ECO revision's open item; the base has none. Notes:
+`signoff/pending` is empty. Open, in the order that matters:
+
+- A clean `make signoff` has not run to the end. R39's second pass (3273a05) repeated R25's
+  placement and tree line for line (port registers -38.8 to 44.5 ps off the mean; -28.8 ps of
+  setup and -1.0 ps of hold after the tree's repair); the tree's database could not be written
+  when the disk filled, the stage was rerun, and the route had not started when this revision
+  was committed, so the cut flow (one
+  whole-block route, setup repair at global route, two rounds that keep their wires) has no
+  routed result yet, and the base's setup and hold on a rebuilt database are unknown. Stage times
+  so far: synthesis 114 s, floorplan 20 s, grid 146 s, placement 2,548 s, tree about 3,400 s.
+  With R25's 2 h 3 min for the route, 45 to 50 minutes for each kept-wire round, 50 minutes for
+  the ECO stage and 60 for each sign-off run (R37, R40), the whole `make signoff` comes to about
+  8 hours, over the 6 hours that one session allows; the route and the placement are the large
+  parts.
+- The 1.15 times wire RC applies from global route on. Placement and the tree estimate at the
+  platform's RC, because at 1.15 the tree's port-register balance failed (R39); the cause inside
+  the balance is not known.
+- The base keeps only 0.7 ps of setup (R32). No margin was added where it is cheap.
+- The ECO revision rests on R32, which is not what `make` builds today; `make signoff` applies the
+  same stage to the rebuilt base, where the stage's own pre-route check decides whether it routes.
+- The bench's pass-1 latency check now waits for a table access to end before it counts a skipped
+  frame as the access's own (ECO bench patch). Once an access shows an extra skipped frame, every
+  packet waiting on the verdict is exempted, which is looser than before. The pass-1 hold for the
+  exception buffer that exposed this is described only in the revision's interface note, not in
+  the base's.
+- R38's same-cycle structure (the top detected in each source word) was judged before routing
+  only; its 160 new loads slowed the base's merge paths by up to 22 ps, and it was not routed.
+
+Notes:
 
 - Setup at SS passes by 0.7 ps and hold at FF by 4.2 ps, so a change that moves timing needs the
   repair stage's last rounds again. The CSR's table registers into the byte clock gates' enables
@@ -142,10 +172,18 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 - The IR-drop feed points assume that the chip's bump lattice has a VDD bump at (9, 9) um from the
   block's origin; they are regenerated by `scripts/power_sources.tcl` by hand when W changes.
   Regenerated from R25's grid (W 193.32 um), they equal the committed points of W 192.78 um.
-- Control mutants of the sign-off draw survive in the CSR unit (two of 20). One changes only the
-  order of a simultaneous AXI4-Lite read and write after an AXI reset, which the interface leaves
-  free; for the other no difference at the ports was found by reading the logic, and the prover
-  did not decide it.
+- Control mutants of the sign-off draw survive in the CSR unit (two of 20), and both stay listed
+  as survivors. Mutant 93 changes only the order of a waiting AXI4-Lite read and write after an
+  AXI reset, which the interface leaves free, so no test within the interface can catch it.
+  Mutant 103 (`req_write` set while the AXI side is idle) is open: sign-off's prover did not
+  decide it. A proof run outside the repository (SBY, abc pdr, 13 s; not committed, not in CI) showed on `ipse_csr` alone, in
+  functional mode with both resets through their synchronizers, that the core never captures a
+  request outside `AXI_WAIT`, where the mutant and the design agree; that no port sees the
+  difference from there rests on reading the three uses of `req_write`. With `scan_mode` free
+  and a core reset shorter than the interface's minimum, a simulation showed the mutant turning
+  a repeated request into a write; the unmutated design repeats the request too in that case.
+  The interface's order of a read and a write that arrive a few cycles apart is free in the
+  bench but written only for the same cycle.
 - Writing an SA's sequence word through tables 2 and 3 in turn gives an undefined word, because
   each pass keeps its own forward register; the interface note says so.
 
