@@ -22,7 +22,10 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt
 # and +9.3 ps of hold here after repair, and -81.9 ps and -23.4 ps at
 # sign-off after the route, at the platform's wire RC. With 1.15 times that
 # RC (flow/load.tcl) the setup estimate's mean bias is about zero, so setup
-# holds the 15 ps that R31's route cost at the worst path, and hold 25 ps.
+# holds the 15 ps that R31's route cost at the worst path. Hold holds 10 ps,
+# as on R25, whose repair here took minutes for 373 endpoints; at 25 ps it
+# found 10,316 endpoints on R25's tree and had not ended after 45 minutes.
+# The rounds after the route repair hold again on the extraction.
 # Setup repair runs a bounded number of passes: on R12's database an
 # unbounded one ran for over 35 minutes.
 estimate_parasitics -global_routing
@@ -32,7 +35,7 @@ report_tns -digits 1 >> $report_dir/route_repair.rpt
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -skip_last_gasp -max_passes 10 -repair_tns 50
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 25 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 global_route -start_incremental
 detailed_placement
