@@ -34,6 +34,9 @@ report_worst_slack -min -digits 1 >> $report_dir/route_repair.rpt
 report_tns -digits 1 >> $report_dir/route_repair.rpt
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -skip_last_gasp -max_passes 10 -repair_tns 50
+# The kit's delay cells are kept out of mapping with the other xp sizes, but
+# each gives the hold delay of two or three buffers, so hold repair may use
+# them.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
