@@ -75,3 +75,18 @@ check-cases: $(BUILD)/3_place.odb
 	! SLVT_INPUT=tests/cases/slvt_heavy.v openroad -no_splash -exit scripts/slvt_share.tcl
 	SCAN_DB=$(BUILD)/3_place.odb tests/cases/scan_shift_bad.sh
 	tests/cases/spef_merge_cases.sh
+
+# PIN ORDER
+# The pin order document for the neighbours, from the final database, and its
+# generator's run on a copy with known faults. PIN_DB and PIN_RUN name another
+# database and its run.
+PIN_DB ?= $(FINAL)
+PIN_RUN ?=
+
+.PHONY: pin-order pin-order-cases
+
+pin-order: $(PIN_DB)
+	PIN_DB=$(PIN_DB) PIN_RUN=$(PIN_RUN) PIN_DOC=doc/pin_order.rst openroad -no_splash -exit scripts/pin_order.tcl
+
+pin-order-cases: $(PIN_DB)
+	PIN_DB=$(PIN_DB) openroad -no_splash -exit tests/cases/pin_order_bad.tcl

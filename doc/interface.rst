@@ -97,8 +97,9 @@ Ports
        data, ``axi_wstrb[3:0]``, ``axi_bresp[1:0]``, ``axi_rresp[1:0]``; no protection signals
    * - ``scan_en``
      - in
-     - ``clk``
-     - scan shift enable, also the test enable of every clock gate
+     - static
+     - scan shift enable, also the test enable of every clock gate; held constant in both modes,
+       so its transitions are not timed
    * - ``scan_mode``
      - in
      - static
@@ -569,9 +570,11 @@ Resets
 
 Each reset input is asserted asynchronously and taken through a synchronizer and two retiming flops
 in its own domain. The block's logic sees the reset assert at the second edge of its clock after the
-input falls and release at the fourth edge after the input rises. Every ready output is low from
-the edge at which the logic sees the reset until the logic is ready again. A transfer that completes
-before that edge is taken and then discarded with the rest of the domain's state.
+input falls and release at the fourth edge after the input rises. A rise close to an edge can be
+taken one edge later. Every ready output is low from the edge at which the logic sees the reset
+until the logic is ready again. ``desc_valid`` and ``fwd_valid`` fall one edge later, at the third,
+so a descriptor or a beat can still be taken at that edge. A transfer that completes before the
+valid falls is taken and then discarded with the rest of the domain's state.
 
 .. list-table::
    :header-rows: 1

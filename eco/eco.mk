@@ -72,3 +72,15 @@ eco-own-checks: eco-finish
 	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/$(DESIGN)_eco/parasitics/FF.spef openroad -no_splash -exit scripts/clock_skew.tcl \
 	  || { echo "OWN CHECK FAILED: eco clock-skew"; status=1; }; \
 	exit $$status
+
+# HAND-OFF VIEWS of the revision, by the base's rules
+ECO_VIEWS_IN := flow/views.tcl $(COMMON) $(SDC) $(ECO_STAMPS)/finish.sha
+$(eval $(call eco_stamp,views,$(ECO_VIEWS_IN)))
+$(eval $(call view_rules,$(ECO_BUILD),$(ECO_STAMPS)/views.sha,$(ECO_LOGS)))
+
+.PHONY: eco-views eco-views-check
+
+eco-views: $(call view_files,$(ECO_BUILD))
+
+eco-views-check: eco-views
+	$(call views_check,$(ECO_BUILD))

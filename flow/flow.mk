@@ -115,10 +115,51 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish.sha $(BUILD)/5_eco5.odb | $(LOGS)
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
 
 # HAND-OFF VIEWS
-views: $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_fast.lib
+# Built from a final database in sessions of their own: the layout step
+# writes the SPEF, the abstract LEF and both netlists, then one session per
+# mode writes its SDC and one per corner its Liberty model. The GDS view is
+# a link to the finish stage's GDS. $(1) is the build folder, $(2) the stamp
+# of the views' inputs, $(3) the log folder.
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+view_files = $(addprefix $(1)/views/$(DESIGN),.gds .lef .v _physical.v .spef \
+  $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.lib))
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(STAMPS)/views.sha $(BUILD)/6_final.odb | $(LOGS)
-	$(call run,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,views_$*)
+view_run = start=$$(date +%s); env BUILD_DIR=$(abspath $(1)) $(3) $(OPENROAD) flow/views.tcl > $(2)/$(4).log 2>&1 \
+  || { tail -40 $(2)/$(4).log; echo "$(4) failed, see $(2)/$(4).log"; exit 1; }; \
+  echo "$(4) $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(2)/stage_times.txt
+
+define view_rules
+$(1)/views/$(DESIGN).gds: $(1)/6_final.odb
+	mkdir -p $$(@D)
+	ln -sfn ../6_final.gds $$@
+
+$(1)/views/$(DESIGN).lef $(1)/views/$(DESIGN).spef $(1)/views/$(DESIGN).v $(1)/views/$(DESIGN)_physical.v &: $(2) $(1)/6_final.odb | $(3)
+	$$(call view_run,$(1),$(3),VIEW_STEP=layout,views_layout)
+
+$(1)/views/$(DESIGN)_%.sdc: $(2) $(1)/views/$(DESIGN).spef | $(3)
+	$$(call view_run,$(1),$(3),VIEW_STEP=sdc VIEW_MODE=$$*,views_sdc_$$*)
+
+$(1)/views/$(DESIGN)_%.lib: $(2) $(1)/views/$(DESIGN).spef | $(3)
+	$$(call view_run,$(1),$(3),VIEW_STEP=model VIEW_CORNER=$$*,views_model_$$*)
+endef
+
+# Load check of the views in a fresh session per corner
+views_check = for corner in $(VIEW_CORNERS); do \
+  BUILD_DIR=$(abspath $(1)) VIEWS_CORNER=$$corner openroad -no_splash -exit scripts/views_check.tcl || exit 1; done
+
+$(eval $(call view_rules,$(BUILD),$(STAMPS)/views.sha,$(LOGS)))
+
+.PHONY: views-check views-check-bad
+
+views: $(call view_files,$(BUILD))
+
+views-check: views
+	$(call views_check,$(BUILD))
+
+# The check must fail on every bad input of the case
+views-check-bad: views
+	BUILD_DIR=$(abspath $(BUILD)) tests/cases/views_bad_lef.sh
 
 check-floorplan: $(BUILD)/3_place.odb | $(LOGS)
 	$(call run,$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)

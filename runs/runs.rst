@@ -416,3 +416,15 @@ beside this file.
      - 0
      - as R32 plus the new cells
      - ``r37_registered_stop.rst``
+   * - R42
+     - R32 and R40 (their databases)
+     - hand-off views of both revisions built by make and read back in a fresh session: pins,
+       size and port arcs agree with flat timing (inputs within 0.01 ps, outputs 3 to 17 ps later
+       in the model)
+     -
+     -
+     -
+     -
+     -
+     - as R32 and R40
+     - ``r42_views.rst``

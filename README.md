@@ -7,34 +7,12 @@ the AES-GCM cluster. Pass 2 takes the cluster's completions in any order, restor
 updates the replay window, builds the tunnel IPv4 and ESP headers and sends the beat on to
 forwarding. The block is one flat ASAP7 level, `ipse`, at 1.2 GHz, with 17 SRAM macros.
 
-![Routed layout](runs/images/r32_route.png)
+<img src="runs/images/r32_route.png" width="240" alt="Routed layout of R32">
 
 The picture is the routed database of run R32, drawn from its GDS: signal metal M1 to M7 over the
 L-shaped core, with the cipher cluster's notch to the northeast. The three policy ways stand in one
 row at the north face, the context and sequence banks surround the inner corner, and the counter
 banks and the completion buffer sit along the south and east faces.
-
-**R32 is signed off, but a clean `make` has not rebuilt it yet.** `signoff run signoff/ipse.toml
---record` on R32's database printed `SIGNOFF PASS ipse: 28 passed` (frozen, antenna, rebuilt,
-levels, faults and record not applicable; the run wrote `runs/signoff.csv`). The RTL is frozen as
-of 3281fb7 (tag `rtl-freeze`; the plan's floorplan section gives the outline of record). R32 came
-from R25's route through repair rounds run partly by hand and twice (R26 to R32, `runs/`), with
-setup at SS 0.7 ps and hold at FF 4.2 ps to spare. The committed flow has since been cut to one
-whole-block route, with setup repaired at global route and two repair rounds that keep their
-wires (`make` table below), so `make` now builds a database that no run has signed off. The first
-clean run (R39, `runs/r39_clean_make.rst`) reached the clock tree, whose port-register balance
-failed with the tree and placement estimating at 1.15 times the platform's wire RC; placement and
-the tree went back to the platform's RC. The second pass repeated R25's placement and tree line
-for line; its tree could not be written when the disk filled, and the stage was running again
-when this revision was committed. No `make signoff` from a clean checkout has run to the end.
-
-**ECO revision.** The second customer's revision sends an outbound packet of an SA without extended
-sequence numbers whose counter is at 2^32 - 1 to the exception path with reason code 10
-(`SEQ_OVERFLOW`), and holds the counter. It is built as an ECO on the base's final database
-(`doc/eco.rst`): the RTL and bench changes are patches in `eco/`, and `flow/seq_overflow.tcl` adds
-the change as new cells with no old cell moved and the clock tree kept. P5 registers the stop, and
-the next even slot skips the write-back, clears the forward entry and withholds the forward hit
-and the tag. **The ECO revision on R32 is signed off:** `signoff run signoff/ipse_eco.toml --record` on R40's database printed `SIGNOFF PASS ipse_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, with frozen against R32, equivalence with the patched RTL, the final netlist on the bench, DRC and LVS among the passes. 38 cells were added, none moved or resized; sign-off reads 0.6 ps of setup and 4.6 ps of hold (`runs/signoff.csv`). Two structures were tried before it: R33 to R36 decided in P5 and missed setup by 22 to 76 ps, and R38 detected the counter's top in each bank word before the merge and slowed the merge by up to 22 ps (`runs/r37_registered_stop.rst`). The revision was built on R32, not on a base that `make` has rebuilt.
 
 ## Targets
 
@@ -51,7 +29,7 @@ and the tag. **The ECO revision on R32 is signed off:** `signoff run signoff/ips
 | cells | about 50,000 (ceiling 100,000); the plan corrected the size to 58,000 at the first synthesis | 64,933 at synthesis (sign-off count). The RTL timing rounds moved it from 60,675 (R09) to 66,654 (R12) and back to 63,976 (R18, rounds 4 and 5) and 64,933 (R25, round 7) | R25 |
 | layers | M1 to M7 for signal, M8 and M9 for power | signal on M1 to M7; power on M8 and M9 and on narrow M7 straps (7% of M7's tracks over the rows), because a grid on M8 and M9 alone read 12.7% static drop on VDD in a probe | R32 |
 | SLVT share | 28% of cells | 4.63% (3,899 of 84,141 cells) | R32 |
-| skew between `clk` and `axi_clk` | within 50 ps | -0.5 ps at SS, 27.0 ps at FF (mean register arrivals, sign-off parasitics) | R32 |
+| skew between `clk` and `axi_clk` | not a specification figure; own limit 50 ps (the AXI4-Lite setup uncertainty), and the crossings allow `aclk` 10.3 ps early to 49.5 ps late at the pins (`doc/integration.rst`) | -0.5 ps at SS, 27.0 ps at FF (mean register arrivals, sign-off parasitics) | R32 |
 | port registers against the mean arrival | 5% of the period (41.65 ps, `axi_clk` 83.3 ps) | `clk` 38.1 ps at SS (`p0_meta`, early), 33.1 ps at TT, 38.9 ps at FF (`fwd_data[200]`, late), all 3,202 within (R29: 51.3 ps at FF, 52 over); `axi_clk` 8.1 ps at most | R32 |
 | clock-pin slew at TT | 60 ps | 55.4 ps, every pin within (R29: 69.5 ps on 4 pins behind a forward-data clock gate, now ICGx3) | R32 |
 | signal slew at SS | 320 ps | every pin within its limit at every corner | R32 |
@@ -65,7 +43,42 @@ and the tag. **The ECO revision on R32 is signed off:** `signoff run signoff/ips
 | ECO size | at most 250 instances added or moved | 38 added, 0 moved, 0 resized | R40 (sign-off goals) |
 | ECO setup and hold | slack 0 at every corner | setup +0.6 ps, hold +4.6 ps (sign-off) | R40 |
 | ECO function checks | as the base | design, bench 16 of 16, coverage, mutants, gatesim 24 of 24, equivalence with the patched RTL | R40's sign-off run |
-Figures name the run that made them; `runs/runs.rst` gives each run's commit.
+Figures name the run that made them. Every run above is on the RTL of 3281fb7; R24 and R25 ran the
+flow of that commit, R32 was recorded at bf0f2b3 and R40 at f9ce06f, and `runs/runs.rst` gives
+each run's flow.
+
+## Signed off and open
+
+The RTL is frozen at 3281fb7 (tag `rtl-freeze`, which a fresh clone may not carry). R32's
+database was recorded at bf0f2b3 and R40's at f9ce06f; `runs/runs.rst` gives each run's commit
+and flow.
+
+**Base, `ipse`: signed off on R32, which `make` has not rebuilt.** `signoff run signoff/ipse.toml
+--record` on R32's database printed `SIGNOFF PASS ipse: 28 passed` (frozen, antenna, rebuilt,
+levels, faults and record not applicable; the run wrote `runs/signoff.csv`). R32 came from R25's
+route through repair rounds run partly by hand and twice (R26 to R32), with setup at SS 0.7 ps
+and hold at FF 4.2 ps to spare. The committed flow has since been cut to one whole-block route,
+with setup repaired at global route and two repair rounds that keep their wires, so `make` builds
+a database that no run has signed off yet. No `make signoff` from a clean checkout has run to the
+end (open items below).
+
+**ECO revision, `ipse_eco`: signed off on R40, built on R32.** The second customer's revision
+sends an outbound packet of an SA without extended sequence numbers whose counter is at 2^32 - 1
+to the exception path with reason code 10 (`SEQ_OVERFLOW`), and holds the counter. It is built as
+an ECO on the base's final database (`doc/eco.rst`): the RTL and bench changes are patches in
+`eco/`, and `flow/seq_overflow.tcl` adds the change as new cells with no old cell moved and the
+clock tree kept. P5 registers the stop, and the next even slot skips the write-back, clears the
+forward entry and withholds the forward hit and the tag. `signoff run signoff/ipse_eco.toml
+--record` on R40's database printed `SIGNOFF PASS ipse_eco: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record`, with frozen against R32, equivalence with the patched RTL, the
+final netlist on the bench, DRC and LVS among the passes. 38 cells were added, none moved or
+resized; sign-off reads 0.6 ps of setup and 4.6 ps of hold. Two structures were tried before it:
+R33 to R36 decided in P5 and missed setup by 22 to 76 ps, and R38 detected the counter's top in
+each bank word before the merge and slowed the merge by up to 22 ps
+(`runs/r37_registered_stop.rst`).
+
+No release has been named: release 1.0 waits for a clean `make signoff` that passes on both
+revisions.
 
 ## Use
 
@@ -84,7 +97,9 @@ committed files.
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `eco4`, `eco5`, `finish` | one flow stage each, with a checkpoint in `build/ipse/`; a stage reruns when the content of its inputs changes, and each stage's wall time goes to `build/ipse/logs/stage_times.txt`. `route` is the only whole-block route and starts its detailed route only when the global-route estimate is within 60 ps of setup and 10 ps of hold. `eco` and `eco4` are the repair stage's rounds on the routed database: both keep every wire that their edits leave alone and extract their input in a session of their own; `eco4` makes the Vt swaps that keep every wire first, judges them on the extraction, and fails on any route violation; `eco5` makes those swaps again on `eco4`'s routed output, with no routing |
 | `make signoff` | the whole flow of both revisions, `signoff run` on `signoff/ipse.toml` and `signoff/ipse_eco.toml` side by side, then the own checks of both (`make own-checks`: four-state check, scan shift, SLVT share, floorplan and pin targets on the final database, clock skew between the domains; `make eco-own-checks` the same on the revision) |
 | `make eco-src`, `eco-synth`, `eco-seq`, `eco-finish` | the ECO revision: the patches of `eco/` applied to a copy in `build/eco/src`, its synthesis, the ECO stage on `build/ipse/6_final.odb` and its finish in `build/ipse_eco/`; `make signoff` runs them, `signoff/ipse_eco.toml` and the own checks on the revision (`make eco-own-checks`) |
-| `make views` | the hand-off views from the final database: Liberty and SPEF per corner, abstract LEF, SDC; `make finish` writes the GDS, DEF and netlist |
+| `make views`, `make eco-views` | the hand-off views of each revision from its final database, in `build/ipse/views/` and `build/ipse_eco/views/`: GDS (a link to the finish stage's), abstract LEF with the supply pins on M8 and M9, Liberty at SS, TT and FF (functional mode), the netlist with and without the physical-only cells, one SPEF (the kit has one set of extraction rules), the SDC of each mode |
+| `make views-check`, `make eco-views-check`, `make views-check-bad` | the views read once in a fresh OpenROAD: pins of netlist, LEF and Liberty against each other, the LEF's size, and the Liberty's port arcs against flat timing of the netlist and SPEF; `views-check-bad` shows the check failing on a broken LEF and a missing Liberty |
+| `make pin-order`, `make pin-order-cases` | `doc/pin_order.rst` generated from the final database (face, layer and position of every pin, the notch keep-out), and the generator failing on a database with known faults |
 
 CI is `.ci/run`, which runs `make ci` on a clean checkout.
 
@@ -110,7 +125,7 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 | `tests/cases/` | bad inputs on which each own check must fail |
 | `signoff/` | the sign-off configurations of the base and the ECO revision, their shared settings, the specification's locked limits, the pending list |
 | `eco/` | the ECO revision's RTL and bench changes as patches, and its make rules |
-| `doc/` | plan, interface, design review, protocol models |
+| `doc/` | plan, interface, integration notes, pin order (generated), ECO note, design review, protocol models |
 | `runs/` | the runs table and a record of each run that decided something; `runs/signoff.csv` holds the signed-off run's main figures, written by `signoff run --record` |
 
 ## Open items
