@@ -557,10 +557,19 @@ read_sdc $root/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 # Setup holds 15 ps, the cost of R31's route at the worst path; the rest of
 # R25's bias (-28.1 ps here, -81.9 ps at sign-off after the route) is left
-# to the global-route repair at 1.15 times the RC. Hold is repaired at
-# global route only: here, at 25 ps of margin, the repair ran 38 minutes for
-# 39 buffers, ended at -1.0 ps and took setup from +1.8 to -28.8 ps (R41).
+# to the global-route repair at 1.15 times the RC. Hold holds 10 ps. At 25 ps
+# the repair ran 38 minutes for 39 buffers, ended at -1.0 ps and took setup
+# from +1.8 to -28.8 ps; at 10 ps it took 6 minutes, met its margin and left
+# setup as it was (R41). Global route repairs hold again, but each buffer
+# there reroutes, so the bulk is repaired here.
 repair_timing -setup -setup_margin 15 -skip_last_gasp
+
+# The kit's delay cells are kept out of mapping with the other xp sizes, but
+# each gives the hold delay of two or three buffers, so hold repair may use
+# them.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 detailed_placement
 check_placement
 
