@@ -416,6 +416,19 @@ beside this file.
      - 0
      - as R32 plus the new cells
      - ``r37_registered_stop.rst``
+   * - R41
+     - 3281fb7, flow of f9ce06f to 59040e9 (make from R39's placement, 12 threads; probes at 4
+       and 6 threads)
+     - global route's repair; the route stage's gate not reached in the run. Tree 4,261 s with
+       hold repair at 25 ps, 2,241 s without it
+     - +1.8 (tree), -93.2 (global route, before repair), -62.4 (after 10 setup passes), -79.8
+       (after hold repair)
+     - 0.0 (tree), -38.1 (global route), -7.7 (after its repairs)
+     - -68.8 (tree), -122.5 (global route), -34.8 (after its repair)
+     - not read
+     - not run
+     -
+     - ``r41_clean_make.rst``
    * - R42
      - R32 and R40 (their databases)
      - hand-off views of both revisions built by make and read back in a fresh session: pins,

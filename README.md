@@ -132,18 +132,25 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 
 `signoff/pending` is empty. Open, in the order that matters:
 
-- A clean `make signoff` has not run to the end. R39's second pass (3273a05) repeated R25's
-  placement and tree line for line (port registers -38.8 to 44.5 ps off the mean; -28.8 ps of
-  setup and -1.0 ps of hold after the tree's repair); the tree's database could not be written
-  when the disk filled, the stage was rerun, and the route had not started when this revision
-  was committed, so the cut flow (one
-  whole-block route, setup repair at global route, two rounds that keep their wires) has no
-  routed result yet, and the base's setup and hold on a rebuilt database are unknown. Stage times
-  so far: synthesis 114 s, floorplan 20 s, grid 146 s, placement 2,548 s, tree about 3,400 s.
-  With R25's 2 h 3 min for the route, 45 to 50 minutes for each kept-wire round, 50 minutes for
-  the ECO stage and 60 for each sign-off run (R37, R40), the whole `make signoff` comes to about
-  8 hours, over the 6 hours that one session allows; the route and the placement are the large
-  parts.
+- A clean `make signoff` has not run to the end, and the route stage has not yet passed its gate
+  before the detailed route in any form tried. R41 ran `make signoff` from R39's placement on,
+  with probes beside it (`runs/r41_clean_make.rst`). At global route, with 1.15 times the
+  platform's wire RC, setup reads -93.2 ps before repair on a tree without hold buffers and
+  -155.8 ps on one whose hold was repaired at placement parasitics; the worst endpoint is
+  `u_reorder.q2_reason[1]` (sequence bank 3's read through the bank merge) in both. The
+  global-route setup repair ends its ten passes at -62.4 ps, and the gate is at -60 ps. Hold
+  repair at global route reroutes for every buffer: it ran 58 minutes, left -34.8 ps at an `rx_`
+  port register, cost 17 ps of setup and put delay cells on the core reset's distribution with
+  1,259 ps of slew. Hold repair in the tree stage instead costs about 30 ps of setup there once
+  its buffers are legalized. The tree's estimate reads +1.8 ps of setup without it, so the tree's
+  repair has no margin for the 95 ps that global route adds, which is the first thing to fix. The base's setup and hold
+  on a rebuilt database are therefore still unknown, and R32, which the rounds closed partly by
+  hand, remains the signed-off base.
+- Stage times measured so far: synthesis 114 s, floorplan 20 s, grid 146 s, placement 2,548 s,
+  tree 2,171 s with hold repair at 10 ps of margin (4,261 s at 25 ps), route stage 13.5 minutes to its repairs and 27 minutes of setup repair. With R25's
+  1 h 29 min of detailed routing, 45 to 50 minutes for each kept-wire round, 50 minutes for the
+  ECO stage and 60 for each sign-off run, the whole `make signoff` comes to about 7.5 hours,
+  over the 6 hours that one session allows.
 - The 1.15 times wire RC applies from global route on. Placement and the tree estimate at the
   platform's RC, because at 1.15 the tree's port-register balance failed (R39); the cause inside
   the balance is not known.
