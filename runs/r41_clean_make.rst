@@ -113,8 +113,11 @@ Not run, and what comes next
 ----------------------------
 
 The run was at the route stage's setup repair when this record was written; no detailed route,
-repair round, finish or sign-off of a rebuilt base has run. The route stage's gate result on the
-tree that 59040e9 builds is not known (the probe of it had reached its setup repair). In order of
+repair round, finish or sign-off of a rebuilt base has run. On the tree that 59040e9 builds, a
+probe of the route stage (the unrepaired tree repaired for hold at 10 ps as the tree stage does,
+then the route stage at 4 threads) ended its global-route setup repair at -141.3 ps
+(``u_reorder.q2_reason[1]``, 715 endpoints left), so the gate stops that flow before the detailed
+route. In order of
 expected gain:
 
 - Setup repair in the tree stage with a margin for the 95 ps between its estimate and global route

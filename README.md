@@ -208,5 +208,11 @@ Notes:
   bench but written only for the same cycle.
 - Writing an SA's sequence word through tables 2 and 3 in turn gives an undefined word, because
   each pass keeps its own forward register; the interface note says so.
+- Two SDC comments are inexact and stay as they are until the next full rebuild, because an SDC
+  edit reruns every stage: `constraints/shift.sdc` says that the functional ports keep their
+  functional budgets, while it gives every core port 415 ps in shift (the sign-off
+  configuration lists 300 and 375 ps for `desc_`, `cpl_` and `fwd_` there); `constraints/func.sdc`
+  says that `rst_core_n` reaches only the synchronizers' clear pins, while it also reaches their
+  test-mode bypass gates.
 
 The design has one level, so there is no flat-timing script across a hierarchy.
