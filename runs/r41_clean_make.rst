@@ -90,13 +90,11 @@ the port register's hold could not be met without breaking its setup.
 The tree's hold buffers and global route
 ----------------------------------------
 
-With the tree's hold repaired at 10 ps (a probe that repaired the unrepaired tree as the tree
-stage now does, then ran the route stage), global route read -155.8 ps of setup before its repair
-(hold -38.2 ps, TNS -42.2 ns), against -93.2 ps without the tree's hold buffers. Both trees have
-the same worst endpoint, ``u_reorder.q2_reason[1]``. At placement parasitics the hold buffers left
-that path as it was, so the 60 ps appear only with the global route's wires; the buffers of the
-sequence banks' write pins, which sit on the same left edge as their read pins, are the suspected
-cause, not yet confirmed from the congestion map.
+At global route, before its repair, the tree repaired at 25 ps read -151.4 ps of setup, and the
+trees without hold repair and with it at 10 ps (the run at 59040e9) both read -93.2 ps (hold
+-38.9 ps, TNS -45.5 ns at 10 ps). A probe that repaired the unrepaired tree's hold at 10 ps in the
+route stage's own session, with the SDC read before the repair, read -155.8 ps and ended its setup
+repair at -141.3 ps; the run did not repeat that, so that probe does not stand for the flow.
 
 The gate before the detailed route
 ----------------------------------
@@ -113,11 +111,8 @@ Not run, and what comes next
 ----------------------------
 
 The run was at the route stage's setup repair when this record was written; no detailed route,
-repair round, finish or sign-off of a rebuilt base has run. On the tree that 59040e9 builds, a
-probe of the route stage (the unrepaired tree repaired for hold at 10 ps as the tree stage does,
-then the route stage at 4 threads) ended its global-route setup repair at -141.3 ps
-(``u_reorder.q2_reason[1]``, 715 endpoints left), so the gate stops that flow before the detailed
-route. In order of
+repair round, finish or sign-off of a rebuilt base has run. On the tree that 59040e9 builds, the
+run's global-route setup repair started from -93.2 ps (``u_reorder.u_pop_gate.u_icg/ENA``). In order of
 expected gain:
 
 - Setup repair in the tree stage with a margin for the 95 ps between its estimate and global route

@@ -135,10 +135,10 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 - A clean `make signoff` has not run to the end, and the route stage has not yet passed its gate
   before the detailed route in any form tried. R41 ran `make signoff` from R39's placement on,
   with probes beside it (`runs/r41_clean_make.rst`). At global route, with 1.15 times the
-  platform's wire RC, setup reads -93.2 ps before repair on a tree without hold buffers and
-  -155.8 ps on one whose hold was repaired at placement parasitics; the worst endpoint is
-  `u_reorder.q2_reason[1]` (sequence bank 3's read through the bank merge) in both. The
-  global-route setup repair ends its ten passes at -62.4 ps, and the gate is at -60 ps. Hold
+  platform's wire RC, setup reads -93.2 ps before repair on a tree without hold buffers and on
+  one with its hold repaired at 10 ps (-151.4 ps at 25 ps). On the tree without hold buffers the
+  global-route setup repair ends its ten passes at -62.4 ps at `u_reorder.q2_reason[1]`
+  (sequence bank 3's read through the bank merge), and the gate is at -60 ps. Hold
   repair at global route reroutes for every buffer: it ran 58 minutes, left -34.8 ps at an `rx_`
   port register, cost 17 ps of setup and put delay cells on the core reset's distribution with
   1,259 ps of slew. Hold repair in the tree stage instead costs about 30 ps of setup there once
