@@ -84,8 +84,9 @@ hold repair then ran its hold repair to the end:
                                            synchronizers' test bypass gates, and 40 hold
                                            buffers' outputs at 320 to 422 ps
 
-The delay cells went onto the core reset's distribution, whose slew the repair did not hold, and
-the port register's hold could not be met without breaking its setup.
+About 40 of the new hold buffers drive their loads at 320 to 422 ps of slew, and the port
+register's hold could not be met without breaking its setup. The reset gates' slew is there
+without the hold repair too (below).
 
 The tree's hold buffers and global route
 ----------------------------------------
@@ -110,17 +111,39 @@ by 53.3 ps and its read side by 19.6 ps at that point.
 Not run, and what comes next
 ----------------------------
 
-The run was at the route stage's setup repair when this record was written; no detailed route,
-repair round, finish or sign-off of a rebuilt base has run. On the tree that 59040e9 builds, the
-run's global-route setup repair started from -93.2 ps (``u_reorder.u_pop_gate.u_icg/ENA``). In order of
+The run stopped at the route stage's gate; no detailed route, repair round, finish or sign-off of
+a rebuilt base has run. On the tree that 59040e9 builds, the
+run's global-route setup repair went from -93.2 ps (``u_reorder.u_pop_gate.u_icg/ENA``) to
+-56.2 ps (``u_outer.fwd_data[62]``, behind ``fwd_ready``; 848 endpoints left) in its ten passes,
+and its hold repair found 890 endpoints and inserted 14 buffers in about 8 minutes. The gate then
+stopped the stage, 52.5 minutes in:
+
+.. code-block:: text
+
+   worst slack max -93.2     (global route, before repair)
+   worst slack min -38.9
+   tns max         -45452.3
+   worst slack max -64.7     (after repair_design, 10 setup passes and hold repair)
+   worst slack min 2.7
+   tns max         -10969.3
+   _058307_/A1     320.00 1304.80 -984.80 (VIOLATED)   max slew, 27 pins in all
+   FAIL estimate before the detailed route: setup -64.7 ps, hold 2.7 ps
+
+The 1.3 ns slew at the reset synchronizers' test bypass gates (``_058298_`` to ``_058309_``) is
+there with 14 hold buffers as with the probe's many, so it does not come from the hold repair;
+``repair_design`` at global route leaves it. A last probe repaired setup (15 ps) and hold (10 ps)
+in the tree stage's way but at 1.15 times the RC (-69.6 to -57.0 ps of setup, 631 hold buffers)
+and read -105.5 ps of setup and -56.1 ps of hold at global route before its repair, worse than
+-93.2 ps, so the scaled placement estimate does not predict global route either. In order of
 expected gain:
 
-- Setup repair in the tree stage with a margin for the 95 ps between its estimate and global route
-  (+1.8 against -93.2 ps at the same endpoint class), or at 1.15 times the RC once the tree is
-  balanced: each move costs microseconds there and seconds at global route.
+- The 95 ps between the tree's estimate and global route (+1.8 against -93.2 ps): repairing at
+  1.15 times the RC in the tree stage did not close it (last probe), so the cause lies in the
+  wires that global route draws, to be read from its congestion map and the worst paths' routes.
+- The reset synchronizers' bypass gates at 1.3 ns of slew at global route.
 - Room for hold buffers where the SRAM pins sit: every macro's pins are on its left edge, with
   the read and the write pins together, and the hold buffers on the write pins are legalized
   into the read paths' cells.
-- No delay cells on the core reset's distribution in any hold repair.
+- Hold buffers within the slew limit (40 exceeded it at global route).
 - ``u_reorder.q2_reason[1]``: sequence bank 3 was moved 16.9 ps later by the tree's SRAM skew
   step because both its sides missed; its read side is the block's worst path from the tree on.

@@ -419,12 +419,12 @@ beside this file.
    * - R41
      - 3281fb7, flow of f9ce06f to 59040e9 (make from R39's placement, 12 threads; probes at 4
        and 6 threads)
-     - global route's repair; the route stage's gate not reached in the run. Tree 4,261 s with
-       hold repair at 25 ps, 2,241 s without it
-     - +1.8 (tree), -93.2 (global route, before repair), -62.4 (after 10 setup passes), -79.8
+     - the route stage's gate, which stopped it (setup -64.7 ps at global route after repair).
+       Tree 4,261 s with hold repair at 25 ps, 2,171 s at 10 ps; route stage 52.5 min to the gate
+     - -28.4 (tree), -93.2 (global route, before repair), -56.2 (after 10 setup passes), -64.7
        (after hold repair)
-     - 0.0 (tree), -38.1 (global route), -7.7 (after its repairs)
-     - -68.8 (tree), -122.5 (global route), -34.8 (after its repair)
+     - -0.20 (tree), -45.5 (global route), -11.0 (after its repairs)
+     - -7.0 (tree), -38.9 (global route), +2.7 (after its repair)
      - not read
      - not run
      -

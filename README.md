@@ -134,20 +134,19 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 
 - A clean `make signoff` has not run to the end, and the route stage has not yet passed its gate
   before the detailed route in any form tried. R41 ran `make signoff` from R39's placement on,
-  with probes beside it (`runs/r41_clean_make.rst`). At global route, with 1.15 times the
-  platform's wire RC, setup reads -93.2 ps before repair on a tree without hold buffers and on
-  one with its hold repaired at 10 ps (-151.4 ps at 25 ps). On the tree without hold buffers the
-  global-route setup repair ends its ten passes at -62.4 ps at `u_reorder.q2_reason[1]`
-  (sequence bank 3's read through the bank merge), and the gate is at -60 ps. Hold
-  repair at global route reroutes for every buffer: it ran 58 minutes, left -34.8 ps at an `rx_`
-  port register, cost 17 ps of setup and put delay cells on the core reset's distribution with
-  1,259 ps of slew. Hold repair in the tree stage instead costs about 30 ps of setup there once
-  its buffers are legalized. The tree's estimate reads +1.8 ps of setup without it, so the tree's
-  repair has no margin for the 95 ps that global route adds, which is the first thing to fix. The base's setup and hold
-  on a rebuilt database are therefore still unknown, and R32, which the rounds closed partly by
-  hand, remains the signed-off base.
+  with probes beside it (`runs/r41_clean_make.rst`). On the tree that the flow builds now (hold
+  repaired at 10 ps), global route at 1.15 times the platform's wire RC read -93.2 ps of setup
+  before repair; its ten setup passes reached -56.2 ps, its hold repair +2.7 ps, and setup then
+  read -64.7 ps, so the gate at -60 ps stopped the stage after 52.5 minutes. The same 95 ps lie
+  between the tree's estimate (+1.8 ps without hold buffers) and global route on every tree tried,
+  and repairing at 1.15 times the RC in the tree stage did not close them (-105.5 ps at global
+  route in a probe). Hold repair at global route reroutes for every buffer, so it ran 58 minutes
+  on a tree without hold repair; in the tree stage it costs about 30 ps of setup once its buffers
+  are legalized. The reset synchronizers' bypass gates read 1.3 ns of slew at global route, which
+  `repair_design` leaves. The base's setup and hold on a rebuilt database are therefore still
+  unknown, and R32, which the rounds closed partly by hand, remains the signed-off base.
 - Stage times measured so far: synthesis 114 s, floorplan 20 s, grid 146 s, placement 2,548 s,
-  tree 2,171 s with hold repair at 10 ps of margin (4,261 s at 25 ps), route stage 13.5 minutes to its repairs and 27 minutes of setup repair. With R25's
+  tree 2,171 s with hold repair at 10 ps of margin (4,261 s at 25 ps), route stage 52.5 minutes to its gate (pin access, global route and repairs). With R25's
   1 h 29 min of detailed routing, 45 to 50 minutes for each kept-wire round, 50 minutes for the
   ECO stage and 60 for each sign-off run, the whole `make signoff` comes to about 7.5 hours,
   over the 6 hours that one session allows.
