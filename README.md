@@ -149,7 +149,7 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
   tree 2,171 s with hold repair at 10 ps of margin (4,261 s at 25 ps), route stage 52.5 minutes to its gate (pin access, global route and repairs). With R25's
   1 h 29 min of detailed routing, 45 to 50 minutes for each kept-wire round, 50 minutes for the
   ECO stage and 60 for each sign-off run, the whole `make signoff` comes to about 7.5 hours,
-  over the 6 hours that one session allows.
+  over the 6 hours that the whole run is allowed.
 - The 1.15 times wire RC applies from global route on. Placement and the tree estimate at the
   platform's RC, because at 1.15 the tree's port-register balance failed (R39); the cause inside
   the balance is not known.
