@@ -88,8 +88,8 @@ set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 # from listing them; the bounds below decide how they are timed.
 set_input_delay {*}$core_edge 0 [get_ports rst_core_n]
 set_input_delay {*}$axi_edge 0 [get_ports rst_axi_n]
-# rst_core_n is asynchronous and only reaches the clear pins of u_rst_core's
-# two synchronizer flops. The bound keeps its skew to those pins within one
+# rst_core_n is asynchronous and reaches the clear pins of u_rst_core's two
+# synchronizer flops and its test-mode bypass gates. The bound keeps its skew to those pins within one
 # core cycle; hold does not apply to an asynchronous edge.
 set_max_delay -ignore_clock_latency 833 -from [get_ports rst_core_n]
 # Hold is not checked on the asynchronous core reset, see above.

@@ -43,8 +43,8 @@ set_output_delay {*}$core_edge -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS
-# The tester holds these during shift; they keep the functional budgets so
-# that every endpoint stays constrained.
+# The tester holds these during shift. Every core port takes 415 ps and every
+# AXI4-Lite port 830 ps, so that every endpoint stays constrained.
 set core_in [get_ports {rx_valid rx_data[*] rx_meta[*] desc_ready cpl_valid cpl_data[*] fwd_ready}]
 set core_out [get_ports {rx_ready desc_valid desc_data[*] cpl_ready fwd_valid fwd_data[*] fwd_meta[*]}]
 set_input_delay {*}$core_edge -max 415 $core_in

@@ -301,9 +301,10 @@ for its clock gates).
      - in an odd cycle (P7): at its odd edge the exception buffer takes ``exc_meta`` and
        ``exc_data``, the header store entry ``exc_slot`` that the policy unit reads out
        combinationally
-   * - ``exc_count``
+   * - ``exc_full_open``, ``exc_full_shut``
      - outer, sa
-     - registered occupancy of the two-entry exception buffer
+     - the two-entry exception buffer is full after this edge, with ``fwd_ready`` high and
+       low; the pass-1 hold picks one with ``fwd_ready``
    * - ``q2_*``
      - reorder, outer
      - the Q2 register, valid in the odd cycle after its even edge (the Q3 cycle).

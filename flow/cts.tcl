@@ -559,9 +559,10 @@ unset_case_analysis [get_ports scan_en]
 # R25's bias (-28.1 ps here, -81.9 ps at sign-off after the route) is left
 # to the global-route repair at 1.15 times the RC. Hold holds 10 ps. At 25 ps
 # the repair ran 38 minutes for 39 buffers, ended at -1.0 ps and took setup
-# from +1.8 to -28.8 ps; at 10 ps it took 6 minutes, met its margin and left
-# setup as it was (R41). Global route repairs hold again, but each buffer
-# there reroutes, so the bulk is repaired here.
+# from +1.8 to -28.8 ps; at 10 ps it took 6 minutes and met its margin, and
+# setup read -28.4 ps once its buffers were legalized (R41). Global route
+# repairs hold again, but each buffer there reroutes, so the bulk is repaired
+# here.
 repair_timing -setup -setup_margin 15 -skip_last_gasp
 
 # The kit's delay cells are kept out of mapping with the other xp sizes, but

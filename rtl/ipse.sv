@@ -183,7 +183,8 @@ module ipse #(
   logic [1:0]   exc_slot;
   logic [63:0]  exc_meta;
   logic [511:0] exc_data;
-  logic [1:0]   exc_count;
+  logic         exc_full_open;
+  logic         exc_full_shut;
 
   // PASS 2, REORDER TO OUTER
   logic         q2_valid;
@@ -300,7 +301,9 @@ module ipse #(
     .exc_push         (exc_push),
     .exc_slot         (exc_slot),
     .exc_meta         (exc_meta),
-    .exc_count        (exc_count),
+    .exc_full_open    (exc_full_open),
+    .exc_full_shut    (exc_full_shut),
+    .fwd_ready        (fwd_ready),
     .desc_valid       (desc_valid),
     .desc_ready       (desc_ready),
     .desc_data        (desc_data),
@@ -429,7 +432,8 @@ module ipse #(
     .exc_push         (exc_push),
     .exc_meta         (exc_meta),
     .exc_data         (exc_data),
-    .exc_count        (exc_count),
+    .exc_full_open    (exc_full_open),
+    .exc_full_shut    (exc_full_shut),
     .fwd_valid        (fwd_valid),
     .fwd_ready        (fwd_ready),
     .fwd_data         (fwd_data),

@@ -21,7 +21,8 @@ module ipse_outer (
   input  logic         exc_push,
   input  logic [63:0]  exc_meta,
   input  logic [511:0] exc_data,
-  output logic [1:0]   exc_count,
+  output logic         exc_full_open,
+  output logic         exc_full_shut,
 
   // FORWARDING
   output logic         fwd_valid,
@@ -163,6 +164,7 @@ module ipse_outer (
   // the block to get here.
   logic         exc_wr;
   logic         exc_rd;
+  logic [1:0]   exc_count;
   logic [1:0]   exc_count_next;
   logic         exc_any;
   logic [511:0] exc_held_data [2];
@@ -232,6 +234,10 @@ module ipse_outer (
   assign exc_count_open = exc_count + {1'b0, exc_push} - {1'b0, !fifo_any & exc_any};
   assign exc_count_shut = fwd_valid ? exc_count + {1'b0, exc_push} : exc_count_open;
   assign exc_count_next = fwd_ready ? exc_count_open : exc_count_shut;
+
+  // The buffer's count after this edge is full, for each value of fwd_ready
+  assign exc_full_open = exc_count_open[1];
+  assign exc_full_shut = exc_count_shut[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -64,7 +64,9 @@ module ipse_sa (
   output logic         exc_push,
   output logic [1:0]   exc_slot,
   output logic [63:0]  exc_meta,
-  input  logic [1:0]   exc_count,
+  input  logic         exc_full_open,
+  input  logic         exc_full_shut,
+  input  logic         fwd_ready,
 
   // DESCRIPTORS
   output logic         desc_valid,
@@ -830,28 +832,37 @@ module ipse_sa (
   end
 
   // PASS-1 HOLD
-  // Decided at the odd edge for the whole next frame, from registered state
-  // only. The packet now in the P4 register is the one that reaches P6 and P7
-  // in that frame. Entries that leave the FIFOs meanwhile are not counted.
+  // Decided at the odd edge for the whole next frame. The packet now in the
+  // P4 register is the one that reaches P6 and P7 in that frame, and the
+  // frame's last edge is the next one that can push. The descriptor FIFO and
+  // the tags are judged from registered state, with no entry counted as
+  // leaving. The exception buffer is judged by the count that it will hold
+  // after this edge, with this edge's push and its beat taken at this edge
+  // (exc_full_open when fwd_ready is high, exc_full_shut when it is low), so
+  // that an entry that leaves at this edge leaves room; pushes come only at
+  // odd edges, so no entry arrives before the frame's own push. fwd_ready
+  // arrives late from the port and selects at the last gate.
   logic next_packet;
   logic desc_short;
-  logic exc_short;
   logic tag_short;
   logic buffer_short;
-  logic hold_next;
+  logic hold_base;
+  logic hold_open;
+  logic hold_shut;
 
   assign next_packet  = p4_valid & ~p4_pseudo;
   assign desc_short   = tail_valid | (head_valid & desc_push);
-  assign exc_short    = exc_count[1] | (exc_count[0] & exc_push);
   assign tag_short    = ~tag_avail & (p4_reason == REASON_NONE);
   assign buffer_short = p4_valid & (p4_outbound | p4_seq_write) & seq_buf_full[p4_sa[1:0]];
-  assign hold_next    = (next_packet & (desc_short | exc_short | tag_short)) | buffer_short;
+  assign hold_base    = (next_packet & (desc_short | tag_short)) | buffer_short;
+  assign hold_open    = slot ? p1_hold : hold_base | (next_packet & exc_full_open);
+  assign hold_shut    = slot ? p1_hold : hold_base | (next_packet & exc_full_shut);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p1_hold <= 1'b0;
-    end else if (!slot) begin
-      p1_hold <= hold_next;
+    end else begin
+      p1_hold <= fwd_ready ? hold_open : hold_shut;
     end
   end
 
