@@ -401,8 +401,11 @@ puts [format "tree balance: %d buffers at the aclk root, clk minus axi_clk %.1f 
 # estimate (one in ten pins) and slow slews 1.14 times typical. Pins over
 # 45 ps at the slow corner are therefore grouped into clusters of at most
 # 30 um half perimeter, and each cluster gets a buffer at its centroid, fed
-# by the pins' own clock net. This runs before and after the port registers
-# are moved.
+# by the pins' own clock net. The inputs of the buffers that this stage adds
+# are checked too: on R44's first tree the port-register moves hung ten of
+# them on one ICGx1 copy of a header store gate, whose output then switched
+# in 484 ps and clocked its registers 250 ps late. This runs before the port
+# registers are moved, after each round of moves and at the end.
 set slew_limit 45.0
 set cluster_span 30000
 set buffers_added 0
@@ -447,7 +450,8 @@ proc fix_clock_slew {rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set over {}
-    foreach pin [get_pins -hierarchical */CLK] {
+    set pins [concat [get_pins -hierarchical */CLK] [get_pins -quiet {clock_port_*/A clock_leaf_*/A}]]
+    foreach pin $pins {
       set slew [get_property $pin slew_max]
       if {![string is double -strict $slew] || $slew <= $slew_limit} continue
       set iterm [sta::sta_to_db_pin $pin]
@@ -536,6 +540,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
     cluster_buffers $source $iterms BUFx8_ASAP7_75t_L clock_port
   }
+  fix_clock_slew 1
 }
 fix_clock_slew 2
 source $root/flow/clock_edit.tcl
@@ -545,6 +550,14 @@ set spread [lmap {iterm offset} [port_offsets] { set offset }]
 puts [format "port registers: %d registers from %.1f to %.1f ps off the mean" \
   [llength $spread] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 puts "clock buffers added for slew and port registers: $buffers_added"
+# The repair rounds move port registers by a few tens of picoseconds at
+# most (R26 to R31), so a tree beyond 60 ps is not routed.
+set port_limit 60.0
+if {[tcl::mathfunc::max {*}[lmap offset $spread { expr {abs($offset)} }]] > $port_limit} {
+  check_fail [format "port registers %.1f to %.1f ps off the mean, limit %.0f ps" \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $port_limit]
+  finish_checks cts 4_cts
+}
 global_connect
 
 # REPAIR
