@@ -401,11 +401,8 @@ puts [format "tree balance: %d buffers at the aclk root, clk minus axi_clk %.1f 
 # estimate (one in ten pins) and slow slews 1.14 times typical. Pins over
 # 45 ps at the slow corner are therefore grouped into clusters of at most
 # 30 um half perimeter, and each cluster gets a buffer at its centroid, fed
-# by the pins' own clock net. The inputs of the buffers that this stage adds
-# are checked too: on R44's first tree the port-register moves hung ten of
-# them on one ICGx1 copy of a header store gate, whose output then switched
-# in 484 ps and clocked its registers 250 ps late. This runs before the port
-# registers are moved, after each round of moves and at the end.
+# by the pins' own clock net. This runs before the port registers are moved,
+# after each round of moves and at the end.
 set slew_limit 45.0
 set cluster_span 30000
 set buffers_added 0
@@ -450,8 +447,7 @@ proc fix_clock_slew {rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set over {}
-    set pins [concat [get_pins -hierarchical */CLK] [get_pins -quiet {clock_port_*/A clock_leaf_*/A}]]
-    foreach pin $pins {
+    foreach pin [get_pins -hierarchical */CLK] {
       set slew [get_property $pin slew_max]
       if {![string is double -strict $slew] || $slew <= $slew_limit} continue
       set iterm [sta::sta_to_db_pin $pin]
@@ -472,7 +468,10 @@ fix_clock_slew 3
 # buffer each round. A late group moves to a buffer of its own fed by the
 # input net of its driver, or of the driver above when that driver is one of
 # these buffers. Moving late registers straight onto the upper net, as a
-# first try did, left them on 130 um nets with 80 ps of slew.
+# first try did, left them on 130 um nets with 80 ps of slew. A group moved
+# onto a gate's output net upsizes the gate to ICGx4: on R44's first
+# tree ten such buffers hung on one ICGx1 copy of a header store gate, whose
+# output switched in 484 ps and clocked its registers 250 ps late.
 set port_window 25.0
 set functional_inputs {}
 foreach port [all_inputs] {
@@ -517,6 +516,14 @@ proc net_driver {net} {
 proc is_buffer {inst} {
   expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]}
 }
+set gates_upsized 0
+proc upsize_gate {net} {
+  global gates_upsized
+  set gate [net_driver $net]
+  if {$gate eq "" || ![string match ICGx1_* [[$gate getMaster] getName]]} return
+  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  incr gates_upsized
+}
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set early {}
@@ -528,7 +535,10 @@ for {set round 0} {$round < 4} {incr round} {
   }
   puts [format "port registers: round %d, %d nets early, %d nets late" $round [dict size $early] [dict size $late]]
   if {![dict size $early] && ![dict size $late]} break
-  dict for {name iterms} $early { cluster_buffers [$block findNet $name] $iterms BUFx8_ASAP7_75t_L clock_port }
+  dict for {name iterms} $early {
+    upsize_gate [$block findNet $name]
+    cluster_buffers [$block findNet $name] $iterms BUFx8_ASAP7_75t_L clock_port
+  }
   dict for {name iterms} $late {
     set driver [net_driver [$block findNet $name]]
     if {![is_buffer $driver]} continue
@@ -538,6 +548,7 @@ for {set round 0} {$round < 4} {incr round} {
       if {![is_buffer $driver]} continue
       set source [[$driver findITerm A] getNet]
     }
+    upsize_gate $source
     cluster_buffers $source $iterms BUFx8_ASAP7_75t_L clock_port
   }
   fix_clock_slew 1
@@ -549,7 +560,7 @@ estimate_parasitics -placement
 set spread [lmap {iterm offset} [port_offsets] { set offset }]
 puts [format "port registers: %d registers from %.1f to %.1f ps off the mean" \
   [llength $spread] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
-puts "clock buffers added for slew and port registers: $buffers_added"
+puts "clock buffers added for slew and port registers: $buffers_added, clock gates upsized: $gates_upsized"
 # The repair rounds move port registers by a few tens of picoseconds at
 # most (R26 to R31), so a tree beyond 60 ps is not routed.
 set port_limit 60.0
