@@ -111,8 +111,9 @@ AXI4-Lite handshakes    ``SLVERR`` for      ``SLVERR`` for core state until     
 The AXI4-Lite handshakes (``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
 ``axi_rvalid``) are not masked by the core reset, and ``ID`` and ``STATUS`` read normally through it.
 A descriptor or a beat can still be taken at the 3rd edge. Such a descriptor's completion carries the
-old epoch and is dropped, as is every completion ahead of the flush completion. A table access that
-the core had taken before an AXI4-Lite reset runs to its end, and its response is discarded.
+old epoch and is dropped, as is every completion ahead of the flush completion. An access whose
+response is still pending when an AXI4-Lite reset is seen (a register write, a counter clear or a
+table access) is carried out whole or not at all, and its response is discarded.
 ``desc_data``, ``fwd_data``, ``fwd_meta`` and ``axi_rdata`` are not reset, so they are unknown in a
 four-state simulation until their first load.
 

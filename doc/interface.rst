@@ -18,8 +18,10 @@ Conventions
   valid and ready are high. Valid never waits for ready. Once raised, valid and the payload hold
   until the transfer.
 * Bytes of a beat are in network order: byte 0 is bits [511:504] of a 512-bit beat.
-* An edge is even or odd by the block's phase bit, which starts even at the first edge after the
-  core reset ends and alternates on every ``clk`` edge.
+* An edge is even or odd by the block's phase bit, which alternates on every ``clk`` edge. The
+  first even edge is the first ``clk`` edge after the edge at which the logic sees the core reset
+  release (the fifth after ``rst_core_n`` rises, or the sixth when the rise is taken one edge
+  later).
 * "Cycle" means a ``clk`` cycle unless the AXI4-Lite clock is named.
 
 Ports
@@ -143,13 +145,15 @@ top bits. Inbound ESP packets are therefore looked up by outer addresses and SPI
    * - [63:40]
      - packet handle in the packet buffer
    * - [39:24]
-     - length in bytes
+     - length in bytes; on pass-2 beats, normal or exception, the completion's length of the
+       result
    * - [23:8]
      - parser context, carried unchanged on pass-1 beats; on pass-2 beats ``{6'b0, SA index}``
    * - [7]
      - on output, 1 for a pass-2 beat
    * - [6]
-     - on output, 1 for an inbound SA; 0 on pass-1 beats
+     - on output, 0 on pass-1 beats; on pass-2 beats the direction of the packet's descriptor
+       (1 inbound), also when a context write has changed the SA's direction since
    * - [5:4]
      - zero
    * - [3:0]
@@ -182,7 +186,7 @@ Descriptor
    * - [194:131]
      - 64-bit sequence number
    * - [130:99]
-     - SPI
+     - SPI from the SA's context
    * - [98:0]
      - zero
 
@@ -212,10 +216,13 @@ Completion
    * - [23:0]
      - packet handle, as sent
 
-Completions may return in any order. A completion whose tag has the old epoch, or whose tag is not
-outstanding, or which arrives before the flush completion after a core reset, is dropped and counted
-in ``CPL_DROPPED``. A flush completion is recognised by its operation bit and the current epoch, and
-only while a flush is awaited; any other flush completion is dropped and counted.
+Completions may return in any order. A tag is outstanding from when pass 1 gives it to a packet,
+before the descriptor is sent, until the packet's completion is taken. It is in use, and cannot be
+given again, until the packet leaves its ordering queue in pass 2. A completion whose tag has the
+old epoch, or whose tag is not outstanding, or which arrives before the flush completion after a
+core reset, is dropped and counted in ``CPL_DROPPED``. A flush completion is recognised by its
+operation bit and the current epoch, and only while a flush is awaited; any other flush completion
+is dropped and counted.
 
 Forwarding output
 -----------------
@@ -239,13 +246,14 @@ A pass-2 beat of an outbound SA carries the new outer headers:
    * - 36 to 63
      - zero
 
-The ID is a 16-bit count of outbound pass-2 beats since the core reset, taken before the increment.
+The ID is a 16-bit count of normal outbound pass-2 beats since the core reset, taken before the
+increment.
 TTL and DSCP come from register ``OUTER``. The checksum is the one's complement of the one's
 complement sum of the header's ten 16-bit words, as the IPv4 specification defines it.
 
-A pass-2 beat of an inbound SA carries the SPI in bytes 0 to 3 and the 64-bit sequence number in
-bytes 4 to 11; the rest is zero. The forwarding pipeline finds the decrypted inner header in the
-packet buffer.
+A pass-2 beat of an inbound SA carries the SPI from the SA's context in bytes 0 to 3 and the 64-bit
+sequence number in bytes 4 to 11; the rest is zero. The forwarding pipeline finds the decrypted
+inner header in the packet buffer.
 
 A pass-1 beat (bypass or exception) carries ``rx_data`` unchanged, and ``rx_meta`` with bits [7:0]
 replaced as the metadata table shows. A pass-2 exception beat has zero data.
@@ -295,7 +303,8 @@ Reason codes
    * - 8
      - ``SA_CHANGED``
      - 2
-     - the SA's context was written, or its valid bit cleared, while the packet was in the cluster
+     - the SA's context was written, or its valid bit cleared, after the packet entered pass 1 and
+       before it left its ordering queue
    * - 9
      - ``HEADER``
      - 1
@@ -317,7 +326,7 @@ Ordering
 * Pass-2 beats of one SA leave in descriptor order, whatever order the completions return in.
   Beats of different SAs that share an ordering queue (equal SA index bits [4:0]) also keep
   descriptor order between them.
-* Exception beats and normal beats are not kept in order with each other, even on one SA.
+* Pass-1 beats and pass-2 beats are not kept in order with each other, even on one SA.
   Pass-1 beats keep their own acceptance order.
 * At the forwarding arbiter a ready pass-2 beat goes before a waiting exception beat.
 
@@ -326,6 +335,7 @@ Tables
 
 The SA index is 10 bits. Bank ``SA[1:0]``, row ``SA[9:2]`` holds the SA in the context, sequence and
 counter tables. The policy table has ``POLICY_WAYS`` ways (three in this revision) of 256 sets.
+Fields shown as zero in the words below must be written as zero.
 
 .. list-table:: Policy word (128 bits)
    :header-rows: 1
@@ -379,8 +389,9 @@ equals the packet's key.
 so ``OUTER`` can change at any time.
 
 A context write stores the written word except the generation, which becomes the old generation
-plus one. Every packet of that SA that is in the cluster at that time leaves pass 2 as
-``SA_CHANGED``.
+plus one. Every packet of that SA that entered pass 1 before the write, got a descriptor and had
+not left its ordering queue when the word was stored leaves pass 2 as ``SA_CHANGED``. That
+includes every such packet whose completion is taken after the write's response.
 
 .. list-table:: Sequence word (128 bits)
    :header-rows: 1
@@ -452,7 +463,7 @@ whole word.
    * - 0x008
      - ``OUTER``
      - RW
-     - [7:0] TTL, reset 64; [13:8] DSCP, reset 0
+     - [7:0] TTL, reset 64; [13:8] DSCP, reset 0; the other bits read as zero and ignore writes
    * - 0x010 to 0x01C
      - ``TABLE_DATA0`` to ``3``
      - RW
@@ -460,8 +471,9 @@ whole word.
    * - 0x020
      - ``TABLE_CMD``
      - WO
-     - [9:0] index (policy: [7:0] set), [14:12] table, [15] write, [18:16] policy way; a write
-       starts the access (reads as zero)
+     - [9:0] index (policy: [7:0] set, [9:8] ignored), [14:12] table, [15] write, [18:16]
+       policy way; [11:10] and [31:19] must be written as zero; a write starts the access (reads
+       as zero)
    * - 0x040
      - ``RX_PACKETS``
      - RC
@@ -492,7 +504,8 @@ Table access
 
 Software writes the word into ``TABLE_DATA0`` to ``3`` and then writes ``TABLE_CMD``. The write
 response of ``TABLE_CMD`` comes when the access is complete. After a read the word is in
-``TABLE_DATA0`` to ``3`` (a counter word in ``TABLE_DATA0`` and ``1``).
+``TABLE_DATA0`` to ``3`` (a counter word in ``TABLE_DATA0`` and ``1``, with ``TABLE_DATA2`` and
+``3`` reading zero).
 
 .. list-table::
    :header-rows: 1
@@ -516,10 +529,12 @@ response of ``TABLE_CMD`` comes when the access is complete. After a read the wo
      - counter word of SA ``index``
      - a pass-2 pseudo-packet
 
-Tables 2 and 3 name the same word. Software uses the one that matches the SA's direction. Once an
-SA's word has been written through one path, reading or writing it through the other gives an
-undefined word, with or without traffic, because each pass keeps the word in its own forward
-register.
+Tables 2 and 3 name the same word. Software uses the one that matches the SA's direction, because
+each pass keeps the word in its own forward register. Once an SA's word has been written through
+one path, reading or writing it through the other gives an undefined word, with or without traffic.
+After a context write that changes an SA's direction, the word is undefined until software writes
+it through the table of the new direction, which it must do before the first packet in that
+direction.
 
 A pseudo-packet enters its pass in place of one packet (pass 1 skips one acceptance frame, or two
 for a context write; pass 2 skips one pop). It uses the same forward registers and write buffers as
@@ -530,15 +545,18 @@ packets, so:
   flight, and a read returns the word as those earlier packets left it.
 * No packet already in flight is delayed. Each access costs its pass one packet slot (two for a
   context write).
+* A pass-1 access (tables 1 and 2) waits while pass 1 is held (see Latency). A pass-2 access
+  (tables 3 and 4) does not wait for ``fwd_``.
 * A policy write takes effect for packets that reach the policy read after it; packets already past
   that stage use the old word.
 
 The order in which an AXI4-Lite read and write presented in the same cycle are served is free; each
 is answered as if it came wholly before or wholly after the other.
 
-A table command while ``STATUS.ready`` is low, a table number above 4, or a way at or above
-``POLICY_WAYS`` completes with ``SLVERR`` and does nothing. The block takes one AXI4-Lite
-access at a time; a second request waits for the first response.
+A table command while ``STATUS.ready`` is low, a table number above 4, or a policy command (table
+0) with a way at or above ``POLICY_WAYS`` completes with ``SLVERR`` and does nothing. The way field
+is ignored for tables 1 to 4. The block takes one AXI4-Lite access at a time, and a later
+access, ``ID`` and ``STATUS`` included, waits until the response of the one before has been taken.
 
 Latency
 -------
@@ -551,8 +569,16 @@ at which the output transfer can take place, with the output's ready high.
   transfer of a completion that is the head of its ordering queue, with no other head ready and no
   earlier beat waiting at the arbiter, to ``fwd_valid``. The budget is 7.
 
-Packets held by back-pressure on ``desc_`` or ``fwd_``, or waiting for an earlier packet of their
-queue, take longer; the budgets apply to the cases above.
+Pass 1 holds a frame (``rx_ready`` low in a cycle that ends on an even edge) only when one of these
+is true for the next packet:
+
+* Back-pressure on ``desc_`` or ``fwd_`` leaves the two-entry descriptor FIFO or the two-entry
+  exception buffer with no room for it if nothing leaves.
+* All 128 tags are in use.
+* The pass-1 sequence write buffer of its bank is full, for an outbound packet or a table 2 write.
+
+Each held frame adds two cycles to every packet in pass 1. Packets held so, or waiting for an
+earlier packet of their queue, take longer; the budgets apply to the cases above.
 
 Throughput
 ----------
@@ -584,7 +610,8 @@ valid falls is taken and then discarded with the rest of the domain's state.
      - clears
    * - ``rst_core_n``
      - 4 ``clk`` cycles
-     - both pipelines, queues, tags, forward registers, write buffers, ``OUTER`` and the counters;
+     - both pipelines, queues, tags, forward registers, write buffers, ``OUTER``, ``TABLE_DATA``
+       and the counters;
        flips the tag epoch; then sweeps every SRAM row to zero in 256 cycles and sends a flush
        descriptor
    * - ``rst_axi_n``
@@ -597,11 +624,14 @@ After a core reset:
 * ``rx_ready`` rises, and ``STATUS.ready`` is set, when the flush completion has been taken.
 * AXI4-Lite accesses to core state before then complete with ``SLVERR``. ``ID`` and ``STATUS`` read
   normally.
+* An access in progress when the logic sees the reset completes with ``OKAY`` or ``SLVERR``, and
+  nothing of it remains after the clearing and the sweep.
 
-After an AXI4-Lite reset alone, a table access that the core had taken before the reset runs to its
-end in the core and its response is discarded. The AXI4-Lite ready outputs stay low until it has
-ended, so no access can see its data or take its response. Configuration, tables and counters are
-not changed by this reset.
+After an AXI4-Lite reset alone, an access whose response is still pending when the reset is seen
+is carried out whole or not at all, and its response is discarded. This holds for a register write,
+a counter clear and a table access alike, and a table read that the core carries out still loads
+``TABLE_DATA0`` to ``3``. The AXI4-Lite ready outputs stay low until the core has ended the access.
+Configuration, tables and counters are not otherwise changed by this reset.
 
 With both resets together, each does what it does alone.
 

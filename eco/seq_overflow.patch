@@ -1,7 +1,7 @@
 diff -ru a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -299,7 +299,11 @@
+@@ -309,7 +309,11 @@
       - ``HEADER``
       - 1
       - byte 0 is not 0x45, or an inbound policy hit on a packet whose protocol is not 50
@@ -14,7 +14,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
       - reserved
       -
       - left for later causes
-@@ -394,9 +398,11 @@
+@@ -406,9 +410,11 @@
       - zero
       - bitmap: bit ``i`` set when ``T - i`` was accepted
  
@@ -29,7 +29,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  
  An inbound packet carries the low 32 bits ``L`` of its sequence number. With extended sequence
  numbers disabled the number is ``{32'b0, L}``. With them enabled the high half is inferred from ``T``
-@@ -480,7 +486,7 @@
+@@ -493,7 +499,7 @@
     * - 0x050 + 4 (n - 1)
       - ``REASON_n``, n = 1 to 9
       - RC
@@ -38,18 +38,6 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  
  RC counters are 32 bits, wrap, and are cleared by any write to them (the write's data is ignored).
  An event in the cycle of the clearing write is counted after the clear.
-@@ -551,7 +557,10 @@
-   earlier beat waiting at the arbiter, to ``fwd_valid``. The budget is 7.
- 
- Packets held by back-pressure on ``desc_`` or ``fwd_``, or waiting for an earlier packet of their
--queue, take longer; the budgets apply to the cases above.
-+queue, take longer; the budgets apply to the cases above. Pass 1 also holds a frame (``rx_ready``
-+low in a cycle that ends on an even edge) when the descriptor FIFO or the exception buffer may have
-+no room, which exception beats that meet pass-2 beats at the forwarding output can bring about, and
-+each held frame adds two cycles to every packet in pass 1.
- 
- Throughput
- ----------
 diff -ru a/rtl/ipse_sa.sv b/rtl/ipse_sa.sv
 --- a/rtl/ipse_sa.sv
 +++ b/rtl/ipse_sa.sv

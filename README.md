@@ -206,7 +206,9 @@ Notes:
   The interface's order of a read and a write that arrive a few cycles apart is free in the
   bench but written only for the same cycle.
 - Writing an SA's sequence word through tables 2 and 3 in turn gives an undefined word, because
-  each pass keeps its own forward register; the interface note says so.
+  each pass keeps its own forward register. After a context write that changes the SA's direction,
+  the word stays undefined until software writes it through the table of the new direction, which
+  it must do before the first packet in that direction. The interface note says so.
 - Two SDC comments are inexact and stay as they are until the next full rebuild, because an SDC
   edit reruns every stage: `constraints/shift.sdc` says that the functional ports keep their
   functional budgets, while it gives every core port 415 ps in shift (the sign-off
