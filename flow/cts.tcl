@@ -34,20 +34,37 @@ foreach inst [macro_insts] {
 # longer side of their bounding box until each holds at most 64. R16's
 # clusters, columns by x and then rows by y, were up to 246 um tall, and
 # their subtrees drove clock pins at up to 209 ps at TT (estimated wires).
+# A cluster wider than 80 um half perimeter is cut again at its widest gap:
+# on R44's first trees a header store copy took registers 130 um apart, with
+# the gate between them, and clocked them 90 ps late.
 set gate_fanout 64
+set split_span 80000
 set split_gates 0
 set split_copies 0
-proc bisect {loads limit} {
+proc bisect {loads limit span} {
   set count [llength $loads]
-  if {$count <= $limit} { return [list $loads] }
   set xs [lmap load $loads { lindex $load 1 }]
   set ys [lmap load $loads { lindex $load 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set parts [expr {int(ceil(double($count) / $limit))}]
-  set first [expr {int(round(double($count) * ($parts / 2) / $parts))}]
-  return [concat [bisect [lrange $sorted 0 [expr {$first - 1}]] $limit] [bisect [lrange $sorted $first end] $limit]]
+  if {$count <= $limit && $width + $height <= $span} { return [list $loads] }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  if {$count <= $limit} {
+    set first 1
+    set widest -1
+    for {set i 1} {$i < $count} {incr i} {
+      set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set first $i
+      }
+    }
+  } else {
+    set parts [expr {int(ceil(double($count) / $limit))}]
+    set first [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+  }
+  return [concat [bisect [lrange $sorted 0 [expr {$first - 1}]] $limit $span] [bisect [lrange $sorted $first end] $limit $span]]
 }
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -58,7 +75,7 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[[$iterm getInst] getLocation]] }
   }
   if {[llength $loads] <= $gate_fanout} continue
-  set groups [bisect $loads $gate_fanout]
+  set groups [bisect $loads $gate_fanout $split_span]
   set copy 0
   foreach group [lrange $groups 1 end] {
     set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$copy"]
