@@ -41,8 +41,8 @@
       "+test=reset",
       "+test=rst_min",
       "+test=backpressure",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=bypass_mix",
+      "+test=random +seed=1 +passes=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -33,18 +33,7 @@ diff -ru a/model/ipse_model.sv b/model/ipse_model.sv
 diff -ru a/tb/ipse_tb.sv b/tb/ipse_tb.sv
 --- a/tb/ipse_tb.sv
 +++ b/tb/ipse_tb.sv
-@@ -396,6 +396,10 @@
-   logic   p1_access_active;
-   int     p1_bubbles;
-   int     p1_bubbles_allowed;
-+  longint p1_bubble_edge;
-+  int     p1_deferred_count;
-+  longint p1_deferred_accept [8];
-+  int     p1_deferred_latency [8];
-   logic   p2_access_active;
-   longint p1_busy_until;
-   longint p2_busy_until;
-@@ -543,9 +547,9 @@
+@@ -554,9 +554,9 @@
      finished = 1'b1;
      $display("run %s: %0d packets accepted, %0d descriptors, %0d normal beats, %0d pass-1 checks", test_name, sent,
               descriptors_seen, fwd_normal_count, processed1);
@@ -56,48 +45,8 @@ diff -ru a/tb/ipse_tb.sv b/tb/ipse_tb.sv
 +             reason_seen[7], reason_seen[8], reason_seen[9], reason_seen[10]);
      $display("%0d table writes were placed among packets by what the packets showed, %0d of 128 tags used",
               placed_by_packets, tags_used());
-     $display("FIGURE cycles %0d", edge_number);
-@@ -711,6 +715,8 @@
-     p2_access_active = 1'b0;
-     p1_bubbles = 0;
-     p1_bubbles_allowed = 1;
-+    p1_bubble_edge = 0;
-+    p1_deferred_count = 0;
-     p1_busy_until = 0;
-     p2_busy_until = 0;
-     meas_on = 1'b0;
-@@ -1596,6 +1602,15 @@
-     return number < sent && pk_number[slot(number)] == number && pk_live[slot(number)];
-   endfunction
- 
-+  // Every skipped frame of the access was its own, so a deferred latency stands
-+  function automatic void p1_deferred_resolve();
-+    for (int i = 0; i < p1_deferred_count; i++) begin
-+      fail($sformatf("pass-1 latency %0d cycles for the packet accepted at edge %0d, budget 9",
-+                     p1_deferred_latency[i], p1_deferred_accept[i]));
-+    end
-+    p1_deferred_count = 0;
-+  endfunction
-+
-   function automatic void check_pass1_latency(input int s);
-     longint accepted;
-     int latency;
-@@ -1607,7 +1622,13 @@
-       if (latency > worst_pass1) begin
-         worst_pass1 = latency;
-       end
--      if (latency > 9) begin
-+      // A frame skipped during a table access may be a hold rather than the pseudo-packet's frame.
-+      // The bench cannot tell which until the access ends, so the verdict waits for it.
-+      if (latency > 9 && p1_busy() && p1_bubble_edge > accepted && p1_deferred_count < 8) begin
-+        p1_deferred_accept[p1_deferred_count] = accepted;
-+        p1_deferred_latency[p1_deferred_count] = latency;
-+        p1_deferred_count = p1_deferred_count + 1;
-+      end else if (latency > 9) begin
-         fail($sformatf("pass-1 latency %0d cycles for the packet accepted at edge %0d, budget 9", latency,
-                        accepted));
-       end
-@@ -1806,7 +1827,7 @@
+     $display("pass 1: %0d descriptors checked, %0d over their budget, slowest %0d cycles; %0d held frames with a cause, %0d without",
+@@ -1898,7 +1898,7 @@
        fail($sformatf("forwarding beat %h while the core recovers from a reset", meta));
        return;
      end
@@ -106,36 +55,7 @@ diff -ru a/tb/ipse_tb.sv b/tb/ipse_tb.sv
        count_event(EVENT_CPL_DROPPED + int'(meta[3:0]));
      end
      reason_seen[meta[3:0]] = reason_seen[meta[3:0]] + 1;
-@@ -2056,13 +2077,18 @@
-         last_p2_busy = edge_number;
-       end
-       // A table access may skip one frame, two for a context write; any further skipped frame is a hold
-+      if (p1_deferred_count > 0 && !p1_busy()) begin
-+        p1_deferred_resolve();
-+      end
-       if (core_state == CORE_RUN && edge_even(edge_number) && rx_ready !== 1'b1) begin
-         if (!p1_busy()) begin
-           last_rx_hold = edge_number;
-         end else begin
-           p1_bubbles = p1_bubbles + 1;
-+          p1_bubble_edge = edge_number;
-           if (p1_bubbles > p1_bubbles_allowed) begin
-             last_rx_hold = edge_number;
-+            p1_deferred_count = 0;
-           end
-         end
-       end
-@@ -2351,6 +2377,9 @@
-             axi_wvalid <= axi_data_delay == 0;
-             if (table_hook()) begin
-               if (hook_table == TABLE_CONTEXT || hook_table == TABLE_SEQ_OUT) begin
-+                if (p1_deferred_count > 0) begin
-+                  p1_deferred_resolve();
-+                end
-                 p1_access_active = 1'b1;
-                 p1_bubbles = 0;
-                 p1_bubbles_allowed = (hook_table == TABLE_CONTEXT && hook_write) ? 2 : 1;
-@@ -3306,6 +3335,7 @@
+@@ -3411,6 +3411,7 @@
      wait_edges(1);
      if (test_name == "replay") begin
        test_replay();
@@ -146,7 +66,7 @@ diff -ru a/tb/ipse_tb.sv b/tb/ipse_tb.sv
 diff -ru a/tb/ipse_tb_tests.svh b/tb/ipse_tb_tests.svh
 --- a/tb/ipse_tb_tests.svh
 +++ b/tb/ipse_tb_tests.svh
-@@ -804,17 +804,54 @@
+@@ -875,17 +875,54 @@
      end
    endtask
  
@@ -202,7 +122,7 @@ diff -ru a/tb/ipse_tb_tests.svh b/tb/ipse_tb_tests.svh
  
      // EDGES OF THE WINDOW
      probe(20, 32'd1000, 1'b1);
-@@ -921,15 +958,43 @@
+@@ -992,15 +1029,43 @@
      check_word(TABLE_SEQ_IN, 61);
      default_modes();
  
@@ -251,7 +171,7 @@ diff -ru a/tb/ipse_tb_tests.svh b/tb/ipse_tb_tests.svh
      table_write_word(TABLE_SEQ_OUT, 22, 0, {64'hFFFF_FFFF_FFFF_FFFF, 64'b0});
      table_write_word(TABLE_SEQ_OUT, 23, 0, {64'hFFFF_FFFF_FFFF_FFFE, 64'b0});
      /*verilator unroll_disable*/
-@@ -938,6 +1003,8 @@
+@@ -1009,6 +1074,8 @@
        void'(push_outbound(23, 1'b1));
      end
      drain();
@@ -260,9 +180,9 @@ diff -ru a/tb/ipse_tb_tests.svh b/tb/ipse_tb_tests.svh
      check_sa_words(22);
      check_sa_words(23);
      check_sa_words(20);
-@@ -1904,3 +1971,112 @@
-       check_sa_words(10'(sa_index));
-     end
+@@ -2032,3 +2099,112 @@
+     check_sa_words(5);
+     check_sa_words(130);
    endtask
 +
 +  // SEQUENCE OVERFLOW UNDER RACING TABLE ACCESSES, STALLS AND BUBBLES

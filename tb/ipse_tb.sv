@@ -27,6 +27,7 @@ module ipse_tb;
   localparam int ORDER_RANDOM  = 0;
   localparam int ORDER_OLDEST  = 1;
   localparam int ORDER_REGULAR = 2;
+  localparam int ORDER_FIFO    = 3;
 
   // CIPHER ENTRIES
   localparam int ENTRY_PACKET = 0;
@@ -199,7 +200,8 @@ module ipse_tb;
   logic         pk_icv [0:SLOTS-1];         // ICV bit the cipher will return
   longint       pk_accept [0:SLOTS-1];
   int           pk_era [0:SLOTS-1];
-  int           pk_tags_seen [0:SLOTS-1];   // tags in use when accepted
+  int           pk_held_base [0:SLOTS-1];   // held frames with a cause before acceptance
+  logic [2:0]   pk_write_bank [0:SLOTS-1];  // {outbound, bank} of a packet whose pass 1 writes a sequence word
   logic [1:0]   pk_out [0:SLOTS-1];
   longint       pk_out_edge [0:SLOTS-1];
   logic [255:0] pk_desc [0:SLOTS-1];
@@ -379,7 +381,16 @@ module ipse_tb;
   // LATENCY
   longint last_desc_ready_low;
   longint last_fwd_ready_low;
-  longint last_rx_hold;
+  longint last_tags_high;
+  longint last_outbound_bank [0:3];   // outbound packet in pass 1
+  longint last_inbound_bank [0:3];    // inbound packet between its completion and its beat
+  int     outbound_open_bank [0:3];
+  int     inbound_open_bank [0:3];
+  int     held_caused;
+  int     held_uncaused;
+  int     checked_pass1;
+  int     late_pass1;
+  int     slowest_pass1;
   longint last_p2_busy;
   longint last_not_running;
   int     worst_pass1;
@@ -548,6 +559,8 @@ module ipse_tb;
              reason_seen[8], reason_seen[9]);
     $display("%0d table writes were placed among packets by what the packets showed, %0d of 128 tags used",
              placed_by_packets, tags_used());
+    $display("pass 1: %0d descriptors checked, %0d over their budget, slowest %0d cycles; %0d held frames with a cause, %0d without",
+             checked_pass1, late_pass1, slowest_pass1, held_caused, held_uncaused);
     $display("FIGURE cycles %0d", edge_number);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -694,7 +707,18 @@ module ipse_tb;
     ready_now = 1'b0;
     last_desc_ready_low = 0;
     last_fwd_ready_low = 0;
-    last_rx_hold = 0;
+    last_tags_high = -100;
+    for (int b = 0; b < 4; b++) begin
+      last_outbound_bank[b] = -100;
+      last_inbound_bank[b] = -100;
+      outbound_open_bank[b] = 0;
+      inbound_open_bank[b] = 0;
+    end
+    held_caused = 0;
+    held_uncaused = 0;
+    checked_pass1 = 0;
+    late_pass1 = 0;
+    slowest_pass1 = 0;
     last_p2_busy = 0;
     last_not_running = 0;
     worst_pass1 = 0;
@@ -1496,6 +1520,9 @@ module ipse_tb;
     if (ci_kind[index] == ENTRY_PACKET && (cipher_hold_all || sa_hold[ci_sa[index]])) begin
       return 1'b0;
     end
+    if (cipher_order == ORDER_FIFO && ci_order[index] != oldest) begin
+      return 1'b0;
+    end
     return ci_due[index] <= edge_number;
   endfunction
 
@@ -1523,7 +1550,7 @@ module ipse_tb;
     for (int i = 0; i < ci_count; i++) begin
       index = ci_list[i];
       if (cipher_eligible(index, oldest)) begin
-        if (cipher_order == ORDER_OLDEST || ci_kind[index] == ENTRY_FLUSH) begin
+        if (cipher_order == ORDER_OLDEST || cipher_order == ORDER_FIFO || ci_kind[index] == ENTRY_FLUSH) begin
           if (ci_order[index] == first_eligible) begin
             chosen = index;
           end
@@ -1574,10 +1601,14 @@ module ipse_tb;
     pk_p2_state[s] = 2'd0;
     pk_p2_eligible[s] = 1'b0;
     pk_p2_follow[s] = 1'b0;
-    pk_tags_seen[s] = tags_busy + int'(sent - processed1);
+    pk_held_base[s] = held_caused;
     lookup = policy_lookup(packet_key(pk_data[s]), 1'b0, 0, '0);
     sa = lookup[127:0] >> 14;
     pk_snap_valid[s] = lookup[128] && lookup[11];
+    pk_write_bank[s] = {lookup[128] && lookup[13:11] == 3'b000, sa[1:0]};
+    if (pk_write_bank[s][2]) begin
+      outbound_open_bank[sa[1:0]] = outbound_open_bank[sa[1:0]] + 1;
+    end
     pk_snap_sa[s] = sa;
     pk_snap[s] = window_seen[sa];
     sent = sent + 1;
@@ -1592,24 +1623,81 @@ module ipse_tb;
     end
   endfunction
 
+  function automatic void pass1_left(input int s);
+    if (pk_write_bank[s][2]) begin
+      outbound_open_bank[pk_write_bank[s][1:0]] = outbound_open_bank[pk_write_bank[s][1:0]] - 1;
+      pk_write_bank[s][2] = 1'b0;
+    end
+  endfunction
+
   function automatic logic packet_known(input int unsigned number);
     return number < sent && pk_number[slot(number)] == number && pk_live[slot(number)];
   endfunction
 
+  // A held frame lengthens every packet in pass 1 by two cycles, and counts against the budget
+  // only where the Latency section allows it. Back-pressure on desc_ holds the descriptor itself.
   function automatic void check_pass1_latency(input int s);
     longint accepted;
     int latency;
+    int held;
+    int budget;
     accepted = pk_accept[s];
     latency = int'(edge_number - accepted);
-    if (last_desc_ready_low < accepted - 12 && last_fwd_ready_low < accepted - 12 && last_rx_hold <= accepted
-        && last_not_running < accepted - 12 && pk_tags_seen[s] < 110) begin
+    if (last_desc_ready_low >= accepted - 12 || last_not_running >= accepted - 12) begin
+      return;
+    end
+    held = held_caused - pk_held_base[s];
+    budget = 9 + 2 * held;
+    checked_pass1 = checked_pass1 + 1;
+    if (latency > slowest_pass1) begin
+      slowest_pass1 = latency;
+    end
+    if (held == 0) begin
       eligible_pass1 = eligible_pass1 + 1;
       if (latency > worst_pass1) begin
         worst_pass1 = latency;
       end
-      if (latency > 9) begin
-        fail($sformatf("pass-1 latency %0d cycles for the packet accepted at edge %0d, budget 9", latency,
-                       accepted));
+    end
+    if (latency > budget) begin
+      late_pass1 = late_pass1 + 1;
+      if (late_pass1 <= 5) begin
+        fail($sformatf("pass-1 latency %0d cycles for the packet accepted at edge %0d, budget %0d with %0d held frames",
+                       latency, accepted, budget, held));
+      end
+    end
+  endfunction
+
+  // A bank whose sequence word pass 1 writes for outbound packets while pass 2 reads it for
+  // inbound ones may fill its write buffer, since the buffer retires only in a cycle without a read
+  function automatic logic sequence_bank_shared();
+    for (int b = 0; b < 4; b++) begin
+      if (edge_number - last_outbound_bank[b] <= 16 && edge_number - last_inbound_bank[b] <= 16) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Each frame in which rx_ready is low while the core runs is a held frame. Its causes are
+  // back-pressure on desc_ or fwd_, all tags in use, a full sequence write buffer and the frames
+  // that a table access skips.
+  function automatic void classify_held_frame();
+    if (edge_number - last_desc_ready_low <= 16 || edge_number - last_fwd_ready_low <= 24
+        || edge_number - last_tags_high <= 16 || edge_number - last_not_running <= 16 || sequence_bank_shared()) begin
+      held_caused = held_caused + 1;
+    end else if (p1_busy() && p1_bubbles < p1_bubbles_allowed) begin
+      p1_bubbles = p1_bubbles + 1;
+      held_caused = held_caused + 1;
+    end else begin
+      held_uncaused = held_uncaused + 1;
+      if (trace) begin
+        $display("- held frame at edge %0d with no cause: %0d tags and %0d packets in pass 1, desc_ready and fwd_ready low %0d and %0d edges ago, access %0d, banks out %0d %0d %0d %0d in %0d %0d %0d %0d",
+                 edge_number, tags_busy + p2_pending, sent - processed1, edge_number - last_desc_ready_low,
+                 edge_number - last_fwd_ready_low, p1_busy(), edge_number - last_outbound_bank[0],
+                 edge_number - last_outbound_bank[1], edge_number - last_outbound_bank[2],
+                 edge_number - last_outbound_bank[3], edge_number - last_inbound_bank[0],
+                 edge_number - last_inbound_bank[1], edge_number - last_inbound_bank[2],
+                 edge_number - last_inbound_bank[3]);
       end
     end
   endfunction
@@ -1670,6 +1758,7 @@ module ipse_tb;
     tag_used[index] = 1'b1;
     pk_out[s] = OUT_DESCRIPTOR;
     pk_out_edge[s] = edge_number;
+    pass1_left(s);
     pk_desc[s] = word;
     q = word[239:235];
     if (oq_tail[q] - oq_head[q] >= 256) begin
@@ -1725,6 +1814,9 @@ module ipse_tb;
       pk_cpl[s] = 1'b1;
       pk_cpl_edge[s] = edge_number;
       pk_cpl_icv[s] = ci_cpl[index][118];
+      if (pk_desc[s][246]) begin
+        inbound_open_bank[pk_desc[s][236:235]] = inbound_open_bank[pk_desc[s][236:235]] + 1;
+      end
       pk_cpl_length[s] = ci_cpl[index][39:24];
       if (tag_busy[ci_cpl[index][126:120]]) begin
         tags_busy = tags_busy - 1;
@@ -1821,6 +1913,7 @@ module ipse_tb;
       last_beat_packet = number;
       pk_out[s] = OUT_BEAT;
       pk_out_edge[s] = edge_number;
+      pass1_left(s);
       pk_exc_meta[s] = meta;
       pk_exc_data_ok[s] = data == pk_data[s];
       return;
@@ -1842,6 +1935,9 @@ module ipse_tb;
       end
     end
     p2_pending = p2_pending - 1;
+    if (pk_desc[s][246]) begin
+      inbound_open_bank[pk_desc[s][236:235]] = inbound_open_bank[pk_desc[s][236:235]] - 1;
+    end
     latency = int'(edge_number - pk_cpl_edge[s]);
     if (pk_p2_eligible[s] && last_fwd_ready_low < pk_cpl_edge[s] - 12 && last_p2_busy < pk_cpl_edge[s] - 4
         && last_not_running < pk_cpl_edge[s] - 12) begin
@@ -1936,6 +2032,10 @@ module ipse_tb;
     tags_busy = 0;
     p2_pending = 0;
     p2_candidate = -1;
+    for (int b = 0; b < 4; b++) begin
+      outbound_open_bank[b] = 0;
+      inbound_open_bank[b] = 0;
+    end
     /*verilator unroll_disable*/
     for (int i = 0; i < SAS; i++) begin
       window_seen[i] = '0;
@@ -2055,15 +2155,16 @@ module ipse_tb;
       if (p2_busy()) begin
         last_p2_busy = edge_number;
       end
-      // A table access may skip one frame, two for a context write; any further skipped frame is a hold
-      if (core_state == CORE_RUN && edge_even(edge_number) && rx_ready !== 1'b1) begin
-        if (!p1_busy()) begin
-          last_rx_hold = edge_number;
-        end else begin
-          p1_bubbles = p1_bubbles + 1;
-          if (p1_bubbles > p1_bubbles_allowed) begin
-            last_rx_hold = edge_number;
-          end
+      // A tag stays in use until its completion leaves the completion buffer
+      if (tags_busy + p2_pending + int'(sent - processed1) >= 120) begin
+        last_tags_high = edge_number;
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (outbound_open_bank[b] > 0) begin
+          last_outbound_bank[b] = edge_number;
+        end
+        if (inbound_open_bank[b] > 0 || p2_busy()) begin
+          last_inbound_bank[b] = edge_number;
         end
       end
       if (rx_fire) begin
@@ -2077,6 +2178,10 @@ module ipse_tb;
       end
       if (fwd_fire) begin
         observe_forward();
+      end
+      // After the outputs, so that a frame held at a descriptor's own edge is not counted for it
+      if (core_state == CORE_RUN && edge_even(edge_number) && rx_ready !== 1'b1) begin
+        classify_held_frame();
       end
       check_stability(in_reset);
     end
@@ -3360,10 +3465,19 @@ module ipse_tb;
 
   initial begin
     wait_edges(1);
+    if (test_name == "bypass_mix") begin
+      test_bypass_mix();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait_edges(1);
     $display("test %s", test_name);
     if (test_name != "workload" && test_name != "latency" && test_name != "queues" && test_name != "reasons"
         && test_name != "replay" && test_name != "axi_race" && test_name != "sa_rewrite" && test_name != "reset"
-        && test_name != "rst_min" && test_name != "backpressure" && test_name != "random") begin
+        && test_name != "rst_min" && test_name != "backpressure" && test_name != "random"
+        && test_name != "bypass_mix") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -169,13 +169,72 @@
     $display("workload %s: pass 1 %0.1f, pass 2 %0.1f packets per 1,000 cycles", name, pass1, pass2);
   endtask
 
+  // TUNNEL WITH BYPASS PACKETS
+  // Bypass packets leave pass 1 as exception beats, which meet the tunnel's pass-2 beats at the
+  // forwarding arbiter. Tunnel packets alternate between the two SAs (one SA when they are equal).
+  // With a run length, runs of tunnel packets and of bypass packets alternate; without, each packet
+  // is a bypass packet at the given percentage. The rate is held to the goal unless table accesses
+  // run beside the traffic, since each access takes a slot.
+  task automatic mix_case(input string name, input logic [9:0] first_sa, input logic [9:0] second_sa,
+                          input logic [103:0] bypass_key, input int percent, input int run, input int unsigned count,
+                          input logic rate_goal, output real pass1);
+    int unsigned tunnel;
+    int checked;
+    int late;
+    int slowest;
+    int lost;
+    logic bypass;
+    meas_rx_base = sent;
+    meas_fwd_base = fwd_normal_count;
+    meas_length = count;
+    meas_rx_start = 0;
+    meas_rx_end = 0;
+    meas_fwd_start = 0;
+    meas_fwd_end = 0;
+    meas_on = 1'b1;
+    checked = checked_pass1;
+    late = late_pass1;
+    slowest = slowest_pass1;
+    slowest_pass1 = 0;
+    tunnel = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < count; i++) begin
+      bypass = (run > 0) ? (i / run) % 2 == 1 : chance(percent);
+      if (bypass) begin
+        void'(push_packet(beat_with_key(bypass_key), random_meta(), 1'b1));
+      end else begin
+        void'(push_for_sa(tunnel % 2 == 0 ? first_sa : second_sa));
+        tunnel = tunnel + 1;
+      end
+    end
+    drain();
+    meas_on = 1'b0;
+    pass1 = 0.0;
+    lost = 0;
+    if (meas_rx_end > meas_rx_start) begin
+      pass1 = (count - 800) * 1000.0 / (meas_rx_end - meas_rx_start);
+      lost = int'((meas_rx_end - meas_rx_start) / 2) - int'(count - 800);
+    end else begin
+      fail($sformatf("mix %s: no steady-state window was measured", name));
+    end
+    $display("mix %s: pass 1 %0.1f packets per 1,000 cycles, %0d slots lost; %0d of %0d descriptors over their budget, slowest %0d cycles",
+             name, pass1, lost, late_pass1 - late, checked_pass1 - checked, slowest_pass1);
+    if (rate_goal && pass1 < 496.0) begin
+      fail($sformatf("mix %s: pass 1 at %0.1f packets per 1,000 cycles, goal 496", name, pass1));
+    end
+    if (slowest_pass1 < slowest) begin
+      slowest_pass1 = slowest;
+    end
+  endtask
+
   // R1 single tunnel both directions, R3 paired order, random spread
   task automatic test_workload();
-    real pass1 [0:5];
+    real pass1 [0:7];
     real pass2 [0:5];
     real worst1;
     real worst2;
     int unsigned count;
+    logic [103:0] bypass_key;
     count = 4000;
     void'($value$plusargs("packets=%d", count));
     start_block(8, 8);
@@ -190,6 +249,8 @@
     for (int sa = 0; sa < 8; sa++) begin
       configure_sa(10'(sa), 1'b0, 1'b1, '0);
     end
+    bypass_key = new_key(8'd17);
+    write_policy(bypass_key, 0, 2'd1, 1'b0);
     default_modes();
     cipher_order = ORDER_REGULAR;
     cipher_window = 6;
@@ -202,14 +263,17 @@
     workload_case("inbound tunnel", 3, count / 2, pass1[3], pass2[3]);
     workload_case("outbound tunnel", 4, count / 2, pass1[4], pass2[4]);
     workload_case("tunnel in banks 1 and 0", 5, count / 2, pass1[5], pass2[5]);
+    // Pass 1 only, since bypass packets take no pass-2 slot
+    mix_case("outbound tunnel, 30% bypass", 3, 3, bypass_key, 30, 0, count / 2, 1'b1, pass1[6]);
+    mix_case("tunnel, runs of 8 bypass", 3, 130, bypass_key, 0, 8, count / 2, 1'b1, pass1[7]);
     worst1 = pass1[0];
     worst2 = pass2[0];
     /*verilator unroll_disable*/
-    for (int i = 1; i < 6; i++) begin
+    for (int i = 1; i < 8; i++) begin
       if (pass1[i] < worst1) begin
         worst1 = pass1[i];
       end
-      if (pass2[i] < worst2) begin
+      if (i < 6 && pass2[i] < worst2) begin
         worst2 = pass2[i];
       end
     end
@@ -280,11 +344,15 @@
   // R2 completions on both parities, R8 the budgets held while software accesses the tables
   task automatic test_latency();
     int unsigned number;
+    logic [103:0] bypass_key;
+    real unused_rate;
     start_block(8, 8);
     configure_sa(1, 1'b0, 1'b1, '0);
     configure_sa(2, 1'b0, 1'b0, '0);
     configure_sa(6, 1'b1, 1'b1, '0);
     configure_sa(9, 1'b0, 1'b1, '0);
+    bypass_key = new_key(8'd17);
+    write_policy(bypass_key, 0, 2'd1, 1'b0);
     default_modes();
     cipher_delay_min = 2;
     cipher_delay_max = 25;
@@ -305,6 +373,9 @@
           void'(push_for_sa(1));
         end
         wait_processed();
+        // Exception beats meeting pass-2 beats
+        mix_case("outbound tunnel, 30% bypass", 1, 1, bypass_key, 30, 0, 1000, 1'b0, unused_rate);
+        mix_case("tunnel, runs of 8 bypass", 1, 6, bypass_key, 0, 8, 1000, 1'b0, unused_rate);
         background_stop = 1'b1;
       end
     join
@@ -1833,7 +1904,24 @@
   endtask
 
   // RANDOM MIX
+  // Each pass starts the block again; a later pass takes the next seed, as a run of its own would
   task automatic test_random();
+    int passes;
+    int unsigned seed;
+    passes = 1;
+    seed = 1;
+    void'($value$plusargs("passes=%d", passes));
+    void'($value$plusargs("seed=%d", seed));
+    /*verilator unroll_disable*/
+    for (int pass = 0; pass < passes; pass++) begin
+      if (pass > 0) begin
+        random_state = 64'h9E37_79B9_7F4A_7C15 ^ {seed + 32'(pass), ~(seed + 32'(pass))};
+      end
+      random_pass();
+    end
+  endtask
+
+  task automatic random_pass();
     logic [103:0] bypass_key;
     logic [103:0] discard_key;
     logic [9:0] sa;
@@ -1903,4 +1991,44 @@
     for (int sa_index = 100; sa_index < 116; sa_index++) begin
       check_sa_words(10'(sa_index));
     end
+  endtask
+
+  // PASS 1 WITH BYPASS PACKETS AMONG A TUNNEL'S
+  // Both outputs ready and the cluster answering in order, so no frame may be held and every
+  // descriptor must meet the 9-cycle budget.
+  task automatic test_bypass_mix();
+    logic [103:0] bypass_key;
+    real pass1 [0:6];
+    real worst;
+    start_block(8, 8);
+    configure_sa(5, 1'b0, 1'b1, '0);
+    configure_sa(130, 1'b1, 1'b1, '0);
+    bypass_key = new_key(8'd17);
+    write_policy(bypass_key, 0, 2'd1, 1'b0);
+    default_modes();
+    cipher_order = ORDER_FIFO;
+    cipher_delay_min = 4;
+    cipher_delay_max = 100;
+    mix_case("15% bypass", 5, 5, bypass_key, 15, 0, 2000, 1'b1, pass1[0]);
+    mix_case("30% bypass", 5, 5, bypass_key, 30, 0, 2000, 1'b1, pass1[1]);
+    mix_case("50% bypass", 5, 5, bypass_key, 50, 0, 2000, 1'b1, pass1[2]);
+    mix_case("runs of 8", 5, 5, bypass_key, 0, 8, 2000, 1'b1, pass1[3]);
+    mix_case("runs of 16", 5, 5, bypass_key, 0, 16, 2000, 1'b1, pass1[4]);
+    mix_case("both directions, 30% bypass", 5, 130, bypass_key, 30, 0, 2000, 1'b1, pass1[5]);
+    mix_case("both directions, runs of 8", 5, 130, bypass_key, 0, 8, 2000, 1'b1, pass1[6]);
+    worst = pass1[0];
+    /*verilator unroll_disable*/
+    for (int i = 1; i < 7; i++) begin
+      if (pass1[i] < worst) begin
+        worst = pass1[i];
+      end
+    end
+    $display("bypass_mix: pass 1 at least %0.1f packets per 1,000 cycles, %0d descriptors checked, %0d over their budget",
+             worst, checked_pass1, late_pass1);
+    if (checked_pass1 < 7000) begin
+      fail($sformatf("bypass_mix: only %0d descriptors met the conditions of the budget", checked_pass1));
+    end
+    check_counters();
+    check_sa_words(5);
+    check_sa_words(130);
   endtask
