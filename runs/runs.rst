@@ -441,3 +441,26 @@ beside this file.
      -
      - as R32 and R40
      - ``r42_views.rst``
+   * - R43
+     - 3281fb7, flow of 1097d77 (make from R41's tree, 12 threads; probes at 3 threads)
+     - the detailed route, whose end was not read (the build folder was lost with its machine).
+       Route stage 30 minutes to the gate, which it passed
+     - -45.2 (global route, before repair), -25.1 (after its repairs and legalization)
+     - -3.4 (global route), -0.16 (after its repairs)
+     - 0.0 (global route), +3.5 (after its repairs)
+     - none at global route
+     - not run
+     -
+     - ``r43_resistance_aware.rst``
+   * - R44
+     - 6eb06c9, flow of 556473a (make from synthesis, 12 threads)
+     - the first repair round on the routed database, whose end was not read. Tree 1,881 s after
+       three tries; route stage 7,162 s, 1 detailed-route violation
+     - -58.9 (placed), -47.4 (tree), -58.9 (global route, before repair), -39.6 (after its
+       repairs)
+     - -4.08 (placed), -2.31 (tree), -5.52 (global route), -0.21 (after its repairs)
+     - +4.0 (tree), -4.0 (global route), -6.8 (after its repairs)
+     - none at global route
+     - 1 (detailed route)
+     -
+     - ``r44_pass1_hold_rebuild.rst``

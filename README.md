@@ -21,10 +21,10 @@ banks and the completion buffer sit along the south and east faces.
 | core clock at sign-off, setup | slack 0 at SS, TT and FF | +0.7 ps at SS (`u_reorder.tbl_done` into the table-write data), +78.4 ps at TT, +117.4 ps at FF; outputs +30.4 ps at SS (R31: -12.8 ps on 7 endpoints; R29: -59.2 ps on 388) | R32 |
 | core clock at sign-off, hold | slack 0 at every corner | +4.2 ps at FF, +9.9 ps at SS, +15.6 ps at TT, in both modes | R32 |
 | core clock at placement | within about 5% (-42 ps) | WNS -38.3 ps, TNS -1.08 ns (ideal clocks, one placement) | R24 (3281fb7) |
-| pass-1 throughput | 496 per 1,000 cycles | 499.4 | bench `workload`, RTL of 3281fb7 |
-| pass-2 throughput | 496 per 1,000 cycles | 499.4 | bench `workload`, RTL of 3281fb7 |
-| pass-1 latency | 9 cycles | 8 | bench `latency`, RTL of 3281fb7 |
-| pass-2 latency | 7 cycles | 7 | bench `latency`, RTL of 3281fb7 |
+| pass-1 throughput | 496 per 1,000 cycles | 499.1 (500.0 with 15 to 50% bypass packets in a tunnel) | bench `workload` and `bypass_mix`, RTL of 6eb06c9 |
+| pass-2 throughput | 496 per 1,000 cycles | 499.1 | bench `workload`, RTL of 6eb06c9 |
+| pass-1 latency | 9 cycles | 8, with exception beats meeting pass-2 beats | bench `latency` and `bypass_mix`, RTL of 6eb06c9 |
+| pass-2 latency | 7 cycles | 7 | bench `latency`, RTL of 6eb06c9 |
 | utilization at floorplan | 52% | 51.99% over the L (W 193.32 um) | R25 |
 | cells | about 50,000 (ceiling 100,000); the plan corrected the size to 58,000 at the first synthesis | 64,933 at synthesis (sign-off count). The RTL timing rounds moved it from 60,675 (R09) to 66,654 (R12) and back to 63,976 (R18, rounds 4 and 5) and 64,933 (R25, round 7) | R25 |
 | layers | M1 to M7 for signal, M8 and M9 for power | signal on M1 to M7; power on M8 and M9 and on narrow M7 straps (7% of M7's tracks over the rows), because a grid on M8 and M9 alone read 12.7% static drop on VDD in a probe | R32 |
@@ -38,22 +38,30 @@ banks and the completion buffer sit along the south and east faces.
 | scan | 16 chains, every chain shifts | 16 chains of 941 or 942 flops (one lockup latch) shift through the final netlist | R32 |
 | power on the workload | reported | 139.1 mW (115.8 mW of it the SRAM macros); cell area 12,982 um2, 84,141 placed cells | R32 |
 | final netlist on the bench | every bench run passes | 24 of 24 items, on the synthesised and the final netlist | R32 (sign-off gatesim) |
-| coverage | 90% lines and branches | 99.53% lines, 99.01% branches | R32's sign-off run, RTL of 3281fb7 |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | R32's sign-off run, RTL of 3281fb7 |
+| coverage | 90% lines and branches | 99.54% lines, 99.03% branches | sign-off's function checks at b200e44, RTL of 6eb06c9 |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off's function checks at b200e44, RTL of 6eb06c9 |
 | ECO size | at most 250 instances added or moved | 38 added, 0 moved, 0 resized | R40 (sign-off goals) |
 | ECO setup and hold | slack 0 at every corner | setup +0.6 ps, hold +4.6 ps (sign-off) | R40 |
 | ECO function checks | as the base | design, bench 16 of 16, coverage, mutants, gatesim 24 of 24, equivalence with the patched RTL | R40's sign-off run |
-Figures name the run that made them. Every run above is on the RTL of 3281fb7; R24 and R25 ran the
-flow of that commit, R32 was recorded at bf0f2b3 and R40 at f9ce06f, and `runs/runs.rst` gives
-each run's flow.
+Figures name the run that made them. The layout figures (R24 to R40) are on the RTL of 3281fb7,
+before the pass-1 hold was mended; R24 and R25 ran the flow of that commit, R32 was recorded at
+bf0f2b3 and R40 at f9ce06f, and `runs/runs.rst` gives each run's flow. The bench, coverage and
+mutant figures are on the RTL of 6eb06c9.
 
 ## Signed off and open
 
-The RTL is frozen at 3281fb7 (tag `rtl-freeze`, which a fresh clone may not carry). R32's
-database was recorded at bf0f2b3 and R40's at f9ce06f; `runs/runs.rst` gives each run's commit
-and flow.
+The RTL is that of 6eb06c9. It differs from the RTL of 3281fb7 (tag `rtl-freeze`, which a fresh
+clone may not carry) only in the pass-1 hold: the exception buffer is judged by its count after
+the deciding edge, with the beat taken at that edge, so pass 1 no longer holds frames while both
+outputs are ready. On the RTL of 3281fb7 a tunnel with bypass packets mixed in read 442.5 to 493.0
+packets per 1,000 cycles and descriptors up to 12 cycles late (bench `bypass_mix`). R32 and R40
+signed off that earlier RTL, so **neither revision of the current RTL is signed off yet**. R44
+lays the block out again from synthesis (`runs/r44_pass1_hold_rebuild.rst`); it had passed the
+route stage (estimate -39.6 ps of setup and -6.8 ps of hold, one detailed-route violation) and
+was in its first repair round when this was written. What follows describes the earlier
+sign-offs.
 
-**Base, `ipse`: signed off on R32, which `make` has not rebuilt.** `signoff run signoff/ipse.toml
+**Base, `ipse`, RTL of 3281fb7: signed off on R32.** `signoff run signoff/ipse.toml
 --record` on R32's database printed `SIGNOFF PASS ipse: 28 passed` (frozen, antenna, rebuilt,
 levels, faults and record not applicable; the run wrote `runs/signoff.csv`). R32 came from R25's
 route through repair rounds run partly by hand and twice (R26 to R32), with setup at SS 0.7 ps
@@ -62,7 +70,7 @@ with setup repaired at global route and two repair rounds that keep their wires,
 a database that no run has signed off yet. No `make signoff` from a clean checkout has run to the
 end (open items below).
 
-**ECO revision, `ipse_eco`: signed off on R40, built on R32.** The second customer's revision
+**ECO revision, `ipse_eco`, RTL of 3281fb7: signed off on R40, built on R32.** The second customer's revision
 sends an outbound packet of an SA without extended sequence numbers whose counter is at 2^32 - 1
 to the exception path with reason code 10 (`SEQ_OVERFLOW`), and holds the counter. It is built as
 an ECO on the base's final database (`doc/eco.rst`): the RTL and bench changes are patches in
@@ -132,35 +140,40 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 
 `signoff/pending` is empty. Open, in the order that matters:
 
-- A clean `make signoff` has not run to the end, and the route stage has not yet passed its gate
-  before the detailed route in any form tried. R41 ran `make signoff` from R39's placement on,
-  with probes beside it (`runs/r41_clean_make.rst`). On the tree that the flow builds now (hold
-  repaired at 10 ps), global route at 1.15 times the platform's wire RC read -93.2 ps of setup
-  before repair; its ten setup passes reached -56.2 ps, its hold repair +2.7 ps, and setup then
-  read -64.7 ps, so the gate at -60 ps stopped the stage after 52.5 minutes. The same 95 ps lie
-  between the tree's estimate (+1.8 ps without hold buffers) and global route on every tree tried,
-  and repairing at 1.15 times the RC in the tree stage did not close them (-105.5 ps at global
-  route in a probe). Hold repair at global route reroutes for every buffer, so it ran 58 minutes
-  on a tree without hold repair; in the tree stage it costs about 30 ps of setup once its buffers
-  are legalized. The reset synchronizers' bypass gates read 1.3 ns of slew at global route, which
-  `repair_design` leaves. The base's setup and hold on a rebuilt database are therefore still
-  unknown, and R32, which the rounds closed partly by hand, remains the signed-off base.
-- Stage times measured so far: synthesis 114 s, floorplan 20 s, grid 146 s, placement 2,548 s,
-  tree 2,171 s with hold repair at 10 ps of margin (4,261 s at 25 ps), route stage 52.5 minutes to its gate (pin access, global route and repairs). With R25's
-  1 h 29 min of detailed routing, 45 to 50 minutes for each kept-wire round, 50 minutes for the
-  ECO stage and 60 for each sign-off run, the whole `make signoff` comes to about 7.5 hours,
-  over the 6 hours that the whole run is allowed.
+- A clean `make signoff` has not run to the end. R44 (`runs/r44_pass1_hold_rebuild.rst`) is the
+  first run whose route stage passed its gate and routed: global route with resistance weighing
+  for the 30% most critical nets read -58.9 ps of setup before repair and -39.6 ps of setup and
+  -6.8 ps of hold after it, and the detailed route left one violation (M2 spacing to an
+  obstruction on `desc_data[243]`), which the repair rounds are to clear. Its tree ended 19 ps
+  worse in setup than R41's (-47.4 against -28.4 ps, TNS -2.31 ns), for a cause not yet read. The
+  repair rounds, the finish stage, both sign-off runs and the own checks on the rebuilt database
+  had not ended when this was written.
+- The tree stage's port-register balance failed on R44's first tree (registers 250 ps late, hold
+  -177 ps at the tree) because a split gate's cluster took registers up to 130 um apart; clusters
+  wider than 80 um are now cut again, and the stage stops when port registers end more than 60 ps
+  off the mean. This was tried on one placement only.
+- Stage times on R44: synthesis 122 s, floorplan 24 s, grid 146 s, placement 1,461 s, tree
+  1,881 s, route stage 7,162 s (71 minutes of it detailed routing). With 45 to 50 minutes for
+  each kept-wire round, 50 minutes for the ECO stage and 60 for each sign-off run (earlier runs),
+  the whole `make signoff` comes to about 7.5 hours, over the 6 hours that the whole run is
+  allowed.
+- The reset synchronizers' test-mode bypass gates read up to 995 ps of slew at R44's global
+  route against the 320 ps limit, and four header store data pins 458 ps; `repair_design` leaves
+  them. R32 met the limit after its rounds; on R44 this is not yet known.
+- The bench now runs 61,189 cycles against the 52,997 that `runs/signoff.csv` holds from R32, so
+  sign-off's `record` comparison is expected to fail until both revisions are signed off and
+  recorded again. The two `random` runs are one run of two passes (seeds 1 and 2), because
+  sign-off takes at most twelve bench runs.
+- The bench's pass-1 latency check infers the cause of each held frame from the ports, with fixed
+  windows and thresholds, so a hold that coincides with back-pressure, nearly exhausted tags or a
+  shared sequence bank is excused. Held frames while no packet is in pass 1 are counted but never
+  fail (87 in `rst_min`, one in `reasons`).
 - The 1.15 times wire RC applies from global route on. Placement and the tree estimate at the
   platform's RC, because at 1.15 the tree's port-register balance failed (R39); the cause inside
   the balance is not known.
 - The base keeps only 0.7 ps of setup (R32). No margin was added where it is cheap.
 - The ECO revision rests on R32, which is not what `make` builds today; `make signoff` applies the
   same stage to the rebuilt base, where the stage's own pre-route check decides whether it routes.
-- The bench's pass-1 latency check now waits for a table access to end before it counts a skipped
-  frame as the access's own (ECO bench patch). Once an access shows an extra skipped frame, every
-  packet waiting on the verdict is exempted, which is looser than before. The pass-1 hold for the
-  exception buffer that exposed this is described only in the revision's interface note, not in
-  the base's.
 - R38's same-cycle structure (the top detected in each source word) was judged before routing
   only; its 160 new loads slowed the base's merge paths by up to 22 ps, and it was not routed.
 
@@ -209,13 +222,5 @@ Notes:
   each pass keeps its own forward register. After a context write that changes the SA's direction,
   the word stays undefined until software writes it through the table of the new direction, which
   it must do before the first packet in that direction. The interface note says so.
-- Two SDC comments are inexact and stay as they are until the next full rebuild, because an SDC
-  edit reruns every stage: `constraints/shift.sdc` says that the functional ports keep their
-  functional budgets, while it gives every core port 415 ps in shift (the sign-off
-  configuration lists 300 and 375 ps for `desc_`, `cpl_` and `fwd_` there); `constraints/func.sdc`
-  says that `rst_core_n` reaches only the synchronizers' clear pins, while it also reaches their
-  test-mode bypass gates. For the same reason the tree stage's comment on its hold repair
-  (`flow/cts.tcl`) still says that the repair at 10 ps "left setup as it was"; that held before
-  its buffers were legalized, and the stage ended at -28.4 ps of setup (R41's record).
 
 The design has one level, so there is no flat-timing script across a hierarchy.
