@@ -63,6 +63,12 @@ The estimate passed the gate (60 ps of setup, 10 ps of hold). The largest slews 
 synchronizers' bypass gates (995 ps, limit 320 ps), as on R41, and four header store data pins at
 458 ps.
 
+.. image:: images/r44_route.png
+   :width: 240
+   :alt: R44's routed database, cells coloured by unit
+
+The picture is the route stage's database, drawn by ``flow/picture.tcl`` and ``flow/picture.py``.
+
 Not run or not read
 -------------------
 
