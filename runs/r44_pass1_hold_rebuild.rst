@@ -5,8 +5,8 @@ The RTL of 6eb06c9 judges the exception buffer by its count after the deciding e
 that leaves at that edge, so pass 1 no longer holds frames while both outputs are ready. The
 machine that held every earlier build folder had been replaced, so ``make signoff`` ran from
 synthesis on, at 12 threads, in a clean build folder. The tree stage needed three changes before
-its port registers came within its limit; the run was at its first repair round when this record
-was written.
+its port registers came within its limit; the run had ended its first repair round when this
+record was written.
 
 Stages
 ------
@@ -63,6 +63,23 @@ The estimate passed the gate (60 ps of setup, 10 ps of hold). The largest slews 
 synchronizers' bypass gates (995 ps, limit 320 ps), as on R41, and four header store data pins at
 458 ps.
 
+First repair round
+------------------
+
+The round (``make eco``) read the routed database extracted, then repaired and rerouted the
+nets that it changed.
+
+.. code-block:: text
+
+   routed database, extracted    setup SS -46.2 ps (TNS -0.92 ns)   hold FF -9.2 ps (TNS -0.35 ns)
+   port registers                -35.5 to 31.7 ps off the mean (SS and FF)
+   after repair, edited nets     setup SS -15.3 ps (TNS -0.03 ns)   hold FF +10.0 ps
+   estimated
+   reroute                       2,835 s, 1,911 nets, 0 violations
+   edits                         706 instances added, 206 resized, 12 moved
+
+The round's own figures after its reroute were not read before this record was written.
+
 .. image:: images/r44_route.png
    :width: 240
    :alt: R44's routed database, cells coloured by unit
@@ -72,6 +89,6 @@ The picture is the route stage's database, drawn by ``flow/picture.tcl`` and ``f
 Not run or not read
 -------------------
 
-- The repair rounds, the finish stage, both sign-off runs and the own checks had not ended when
-  this record was written; the routed database's extracted timing was not read.
+- Rounds 4 and 5, the finish stage, both sign-off runs and the own checks had not ended when
+  this record was written.
 - The tree ends 19 ps worse in setup than R41's tree; the cause was not read.

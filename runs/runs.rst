@@ -454,8 +454,9 @@ beside this file.
      - ``r43_resistance_aware.rst``
    * - R44
      - 6eb06c9, flow of 556473a (make from synthesis, 12 threads)
-     - the first repair round on the routed database, whose end was not read. Tree 1,881 s after
-       three tries; route stage 7,162 s, 1 detailed-route violation
+     - the first repair round (rerouted with 0 violations). Tree 1,881 s after three tries; route
+       stage 7,162 s, 1 detailed-route violation; extracted after the route: setup -46.2 ps at SS,
+       hold -9.2 ps at FF
      - -58.9 (placed), -47.4 (tree), -58.9 (global route, before repair), -39.6 (after its
        repairs)
      - -4.08 (placed), -2.31 (tree), -5.52 (global route), -0.21 (after its repairs)

@@ -57,8 +57,8 @@ outputs are ready. On the RTL of 3281fb7 a tunnel with bypass packets mixed in r
 packets per 1,000 cycles and descriptors up to 12 cycles late (bench `bypass_mix`). R32 and R40
 signed off that earlier RTL, so **neither revision of the current RTL is signed off yet**. R44
 lays the block out again from synthesis (`runs/r44_pass1_hold_rebuild.rst`); it had passed the
-route stage (estimate -39.6 ps of setup and -6.8 ps of hold, one detailed-route violation) and
-was in its first repair round when this was written. What follows describes the earlier
+route stage and its first repair round (extracted after the route: -46.2 ps of setup at SS,
+-9.2 ps of hold at FF) when this was written. What follows describes the earlier
 sign-offs.
 
 **Base, `ipse`, RTL of 3281fb7: signed off on R32.** `signoff run signoff/ipse.toml
@@ -144,9 +144,11 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
   first run whose route stage passed its gate and routed: global route with resistance weighing
   for the 30% most critical nets read -58.9 ps of setup before repair and -39.6 ps of setup and
   -6.8 ps of hold after it, and the detailed route left one violation (M2 spacing to an
-  obstruction on `desc_data[243]`), which the repair rounds are to clear. Its tree ended 19 ps
-  worse in setup than R41's (-47.4 against -28.4 ps, TNS -2.31 ns), for a cause not yet read. The
-  repair rounds, the finish stage, both sign-off runs and the own checks on the rebuilt database
+  obstruction on `desc_data[243]`). Extracted, the routed database read -46.2 ps of setup at SS
+  and -9.2 ps of hold at FF; the first repair round estimated -15.3 ps and +10.0 ps after its
+  edits and rerouted them with no violation. Its tree ended 19 ps
+  worse in setup than R41's (-47.4 against -28.4 ps, TNS -2.31 ns), for a cause not yet read.
+  Rounds 4 and 5, the finish stage, both sign-off runs and the own checks on the rebuilt database
   had not ended when this was written.
 - The tree stage's port-register balance failed on R44's first tree (registers 250 ps late, hold
   -177 ps at the tree) because a split gate's cluster took registers up to 130 um apart; clusters
