@@ -23,12 +23,16 @@ ci: function-ci place check-floorplan signoff-early scan-shift-placed check-case
 # Every level from a clean build to GDS, the ECO revision included, then
 # every check of the command and the project's own scripts on both. The
 # base's sign-off runs on 3 cores beside the ECO stage, which takes the
-# flow's 12 threads; the ECO's sign-off then takes 12.
+# flow's 12 threads; the ECO's sign-off then takes 12. SIGNOFF_ARGS adds
+# options to both runs, such as --record after a change that moves the
+# recorded figures.
+SIGNOFF_ARGS ?=
+
 signoff: finish eco-src
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	signoff run signoff/$(DESIGN).toml -j 3 --out $(SIGNOFF_OUT)/$(DESIGN) > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) -j 3 --out $(SIGNOFF_OUT)/$(DESIGN) > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & base=$$!; \
 	{ $(MAKE) --no-print-directory eco-finish eco-synth && \
-	  signoff run signoff/$(DESIGN)_eco.toml -j 12 --out $(SIGNOFF_OUT)/$(DESIGN)_eco; } > $(SIGNOFF_OUT)/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	  signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) -j 12 --out $(SIGNOFF_OUT)/$(DESIGN)_eco; } > $(SIGNOFF_OUT)/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
 	tail -3 $(SIGNOFF_OUT)/$(DESIGN).log $(SIGNOFF_OUT)/$(DESIGN)_eco.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
