@@ -31,10 +31,11 @@ ROUTE_IN := flow/route.tcl flow/keepout.tcl $(COMMON) $(SDC) $(STAMPS)/cts.sha
 ECO_IN := flow/eco.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/route.sha
 ECO4_IN := flow/eco4.tcl flow/extract.tcl flow/clock_edit.tcl flow/clock_restore.tcl flow/keepout.tcl flow/spef_merge.py $(COMMON) $(SDC) $(STAMPS)/eco.sha
 ECO5_IN := $(ECO4_IN) $(STAMPS)/eco4.sha
-FINISH_IN := flow/finish.tcl flow/gds.py $(COMMON) $(SDC) $(STAMPS)/eco5.sha
+SLEW_IN := flow/slew.tcl $(COMMON) $(SDC) $(STAMPS)/eco5.sha
+FINISH_IN := flow/finish.tcl flow/gds.py $(COMMON) $(SDC) $(STAMPS)/slew.sha
 VIEWS_IN := flow/views.tcl $(COMMON) $(SDC) $(STAMPS)/finish.sha
 
-.PHONY: synth floorplan pdn place cts route eco eco4 eco5 finish views signoff-early check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn place cts route eco eco4 eco5 slew finish views signoff-early check-floorplan flow-clean FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -46,6 +47,7 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 eco4: $(BUILD)/5_eco4.odb
 eco5: $(BUILD)/5_eco5.odb
+slew: $(BUILD)/5_slew.odb
 finish: $(BUILD)/6_final.odb
 
 $(LOGS) $(STAMPS):
@@ -66,6 +68,7 @@ $(eval $(call content_stamp,route,$(ROUTE_IN)))
 $(eval $(call content_stamp,eco,$(ECO_IN)))
 $(eval $(call content_stamp,eco4,$(ECO4_IN)))
 $(eval $(call content_stamp,eco5,$(ECO5_IN)))
+$(eval $(call content_stamp,slew,$(SLEW_IN)))
 $(eval $(call content_stamp,finish,$(FINISH_IN)))
 $(eval $(call content_stamp,views,$(VIEWS_IN)))
 
@@ -111,8 +114,13 @@ $(BUILD)/5_eco4.odb: $(STAMPS)/eco4.sha $(BUILD)/5_eco.odb | $(LOGS)
 $(BUILD)/5_eco5.odb: $(STAMPS)/eco5.sha $(BUILD)/5_eco4.odb | $(LOGS)
 	$(call run,env ECO4_IN_STAGE=5_eco4 ECO4_OUT_STAGE=5_eco5 ECO4_VT_ONLY=1 ECO4_PORT_GUARD=1 $(OPENROAD) flow/eco4.tcl,eco5)
 
-$(BUILD)/6_final.odb: $(STAMPS)/finish.sha $(BUILD)/5_eco5.odb | $(LOGS)
-	$(call run,$(OPENROAD) flow/finish.tcl,finish)
+# Drivers of signal pins over the slew limit swapped to SLVT, keeping every
+# wire, on the swaps-only round's extraction
+$(BUILD)/5_slew.odb: $(STAMPS)/slew.sha $(BUILD)/5_eco5.odb | $(LOGS)
+	$(call run,$(OPENROAD) flow/slew.tcl,slew)
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish.sha $(BUILD)/5_slew.odb | $(LOGS)
+	$(call run,env FINISH_IN_STAGE=5_slew $(OPENROAD) flow/finish.tcl,finish)
 
 # HAND-OFF VIEWS
 # Built from a final database in sessions of their own: the layout step
