@@ -55,11 +55,11 @@ clone may not carry) only in the pass-1 hold: the exception buffer is judged by 
 the deciding edge, with the beat taken at that edge, so pass 1 no longer holds frames while both
 outputs are ready. On the RTL of 3281fb7 a tunnel with bypass packets mixed in read 442.5 to 493.0
 packets per 1,000 cycles and descriptors up to 12 cycles late (bench `bypass_mix`). R32 and R40
-signed off that earlier RTL, so **neither revision of the current RTL is signed off yet**. R44
-lays the block out again from synthesis (`runs/r44_pass1_hold_rebuild.rst`); it had passed the
-route stage and its first repair round (extracted after the route: -46.2 ps of setup at SS,
--9.2 ps of hold at FF) when this was written. What follows describes the earlier
-sign-offs.
+signed off that earlier RTL, so **neither revision of the current RTL is signed off yet**. R45
+(`runs/r45_clean_make_signoff.rst`) is `make signoff` from synthesis on this RTL: every stage
+to the finish ran (after the last repair round, extracted: +8.4 ps of setup at SS, +1.2 ps of
+hold at FF, no route violation), and both sign-off runs had not ended when this was written.
+What follows describes the earlier sign-offs.
 
 **Base, `ipse`, RTL of 3281fb7: signed off on R32.** `signoff run signoff/ipse.toml
 --record` on R32's database printed `SIGNOFF PASS ipse: 28 passed` (frozen, antenna, rebuilt,
@@ -102,8 +102,8 @@ committed files.
 | `make bench` | every testbench run of `design.json` in Verilator |
 | `make xcheck` | the four-state check of the control outputs after reset (Icarus) |
 | `make model` | the two protocol models (Rumur), outside CI |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `eco4`, `eco5`, `finish` | one flow stage each, with a checkpoint in `build/ipse/`; a stage reruns when the content of its inputs changes, and each stage's wall time goes to `build/ipse/logs/stage_times.txt`. `route` is the only whole-block route and starts its detailed route only when the global-route estimate is within 60 ps of setup and 10 ps of hold. `eco` and `eco4` are the repair stage's rounds on the routed database: both keep every wire that their edits leave alone and extract their input in a session of their own; `eco4` makes the Vt swaps that keep every wire first, judges them on the extraction, and fails on any route violation; `eco5` makes those swaps again on `eco4`'s routed output, with no routing |
-| `make signoff` | the whole flow of both revisions, `signoff run` on `signoff/ipse.toml` and `signoff/ipse_eco.toml` side by side, then the own checks of both (`make own-checks`: four-state check, scan shift, SLVT share, floorplan and pin targets on the final database, clock skew between the domains; `make eco-own-checks` the same on the revision) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `eco4`, `eco5`, `slew`, `finish` | one flow stage each, with a checkpoint in `build/ipse/`; a stage reruns when the content of its inputs changes, and each stage's wall time goes to `build/ipse/logs/stage_times.txt`. `route` is the only whole-block route and starts its detailed route only when the global-route estimate is within 60 ps of setup and 10 ps of hold. `eco` and `eco4` are the repair stage's rounds on the routed database: both keep every wire that their edits leave alone and extract their input in a session of their own; `eco4` makes the Vt swaps that keep every wire first, judges them on the extraction, and fails on any route violation; `eco5` makes those swaps again on `eco4`'s routed output, with no routing; `slew` swaps the drivers of pins still over the slew limit to SLVT, keeping every wire |
+| `make signoff` | the whole flow of both revisions, `signoff run` on `signoff/ipse.toml` and `signoff/ipse_eco.toml` side by side, then the own checks of both (`make own-checks`: four-state check, scan shift, SLVT share, floorplan and pin targets on the final database, clock skew between the domains; `make eco-own-checks` the same on the revision); `make signoff SIGNOFF_ARGS=--record` also writes both runs' figures to `runs/signoff.csv` |
 | `make eco-src`, `eco-synth`, `eco-seq`, `eco-finish` | the ECO revision: the patches of `eco/` applied to a copy in `build/eco/src`, its synthesis, the ECO stage on `build/ipse/6_final.odb` and its finish in `build/ipse_eco/`; `make signoff` runs them, `signoff/ipse_eco.toml` and the own checks on the revision (`make eco-own-checks`) |
 | `make views`, `make eco-views` | the hand-off views of each revision from its final database, in `build/ipse/views/` and `build/ipse_eco/views/`: GDS (a link to the finish stage's), abstract LEF with the supply pins on M8 and M9, Liberty at SS, TT and FF (functional mode), the netlist with and without the physical-only cells, one SPEF (the kit has one set of extraction rules), the SDC of each mode |
 | `make views-check`, `make eco-views-check`, `make views-check-bad` | the views read once in a fresh OpenROAD: pins of netlist, LEF and Liberty against each other, the LEF's size, and the Liberty's port arcs against flat timing of the netlist and SPEF; `views-check-bad` shows the check failing on a broken LEF and a missing Liberty |
@@ -140,28 +140,24 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 
 `signoff/pending` is empty. Open, in the order that matters:
 
-- A clean `make signoff` has not run to the end. R44 (`runs/r44_pass1_hold_rebuild.rst`) is the
-  first run whose route stage passed its gate and routed: global route with resistance weighing
-  for the 30% most critical nets read -58.9 ps of setup before repair and -39.6 ps of setup and
-  -6.8 ps of hold after it, and the detailed route left one violation (M2 spacing to an
-  obstruction on `desc_data[243]`). Extracted, the routed database read -46.2 ps of setup at SS
-  and -9.2 ps of hold at FF; the first repair round estimated -15.3 ps and +10.0 ps after its
-  edits and rerouted them with no violation. Its tree ended 19 ps
-  worse in setup than R41's (-47.4 against -28.4 ps, TNS -2.31 ns), for a cause not yet read.
-  Rounds 4 and 5, the finish stage, both sign-off runs and the own checks on the rebuilt database
-  had not ended when this was written.
+- Both sign-off runs of R45 (`runs/r45_clean_make_signoff.rst`, `make signoff` from synthesis
+  on the RTL of 6eb06c9) had not ended when this was written. Its stages repeat R44's to the
+  first repair round; after the second round's route the extraction read +8.4 ps of setup at SS
+  and +1.2 ps of hold at FF with no route violation, and the new slew stage swapped the one
+  driver left over the slew limit (324.7 ps against 320 ps) to SLVT. The tree's worst setup path
+  (-47.4 ps, 19 ps worse than R41's tree) runs from `cpl_data[120]` through a 197 ps hold buffer
+  that the tree's hold repair inserted into a flop clocked 77 ps before the mean.
 - The tree stage's port-register balance failed on R44's first tree (registers 250 ps late, hold
   -177 ps at the tree) because a split gate's cluster took registers up to 130 um apart; clusters
   wider than 80 um are now cut again, and the stage stops when port registers end more than 60 ps
   off the mean. This was tried on one placement only.
-- Stage times on R44: synthesis 122 s, floorplan 24 s, grid 146 s, placement 1,461 s, tree
-  1,881 s, route stage 7,162 s (71 minutes of it detailed routing). With 45 to 50 minutes for
-  each kept-wire round, 50 minutes for the ECO stage and 60 for each sign-off run (earlier runs),
-  the whole `make signoff` comes to about 7.5 hours, over the 6 hours that the whole run is
-  allowed.
-- The reset synchronizers' test-mode bypass gates read up to 995 ps of slew at R44's global
-  route against the 320 ps limit, and four header store data pins 458 ps; `repair_design` leaves
-  them. R32 met the limit after its rounds; on R44 this is not yet known.
+- Stage times on R45: synthesis 104 s, floorplan 24 s, grid 130 s, placement 1,474 s, tree
+  1,798 s, route stage 6,841 s, first repair round 4,266 s (3,157 s of it the reroute), second
+  round 3,313 s, swaps-only round 349 s, slew stage 287 s: 5 hours 10 minutes from synthesis to
+  the finish stage, before the two sign-off runs.
+- The reset synchronizers' test-mode bypass gates read up to 995 ps of slew at the route
+  stage's global route against the 320 ps limit; the first repair round brought them within it
+  (R45).
 - The bench now runs 61,189 cycles against the 52,997 that `runs/signoff.csv` holds from R32, so
   sign-off's `record` comparison is expected to fail until both revisions are signed off and
   recorded again. The two `random` runs are one run of two passes (seeds 1 and 2), because
