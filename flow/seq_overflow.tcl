@@ -256,11 +256,17 @@ foreach index {0 1 2 3} {
 # loads 12.3 ps before routing.
 set take_gate [[driver_of $tag_take] getInst]
 if {![string match AND* [[$take_gate getMaster] getName]]} { error "seq_overflow: the take's last gate [$take_gate getName] is no AND" }
-set invalid_pins {}
-foreach iterm [$take_gate getITerms] {
-  if {[$iterm isInputSignal] && [cone_has [$iterm getNet] {u_sa.p5_sa_invalid$_DFF_P_} 1]} { lappend invalid_pins $iterm }
+# The input that the flop drives itself is taken first, then one within a
+# gate of it: on the RTL of 6eb06c9 the gate (an AND5) has both, and any
+# input of an AND gives the same function.
+foreach depth {0 1} {
+  set invalid_pins {}
+  foreach iterm [$take_gate getITerms] {
+    if {[$iterm isInputSignal] && [cone_has [$iterm getNet] {u_sa.p5_sa_invalid$_DFF_P_} $depth]} { lappend invalid_pins $iterm }
+  }
+  if {[llength $invalid_pins]} break
 }
-if {[llength $invalid_pins] != 1} { error "seq_overflow: [llength $invalid_pins] inputs of [$take_gate getName] come from p5_sa_invalid" }
+if {[llength $invalid_pins] != 1} { error "seq_overflow: [llength $invalid_pins] inputs of [$take_gate getName] come from p5_sa_invalid within $depth gates" }
 set take_pin [lindex $invalid_pins 0]
 set take_in [wire seq_overflow_take_in]
 cell seq_overflow_take AND2x2 A [$take_pin getNet] B $overflow_n Y $take_in
