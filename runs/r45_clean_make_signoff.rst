@@ -78,8 +78,8 @@ Slew stage
 ----------
 
 The one pin over its limit after the rounds was ``_070112_/A2`` (an ``AO32x1``), at 324.7 ps at
-SS against 320 ps (the eco5 input's extraction), driven by ``place14483``, a ``BUFx2`` with that single load at the end of a
-long wire. No round fixes slew once the wires are kept, so the flow gained a stage (378a971)
+SS against 320 ps (the extraction of the eco5 input), driven by ``place14483``, a ``BUFx2`` with
+that single load at the end of a long wire. No round fixes slew once the wires are kept, so the flow gained a stage (378a971)
 between ``eco5`` and ``finish``: drivers of pins over the limit at SS take their SLVT twin, which
 keeps every wire, and a swap goes back where it leaves the block's hold at FF under 3 ps and
 worse than before. Tried first on ``5_eco4`` with its extraction, the swap left no pin over the
@@ -87,10 +87,31 @@ limit at SS or FF, with setup +8.4 ps and hold +1.2 ps unchanged. R45's make was
 finish stage began and started again with that flow; the stages before ``slew`` kept their
 stamps and did not run again.
 
+Finish stage and picture
+------------------------
+
+The finish stage (284 s) read setup +8.4 ps at SS and hold +1.2 ps at FF (``reports/finish.rpt``).
+
+.. image:: images/r45_final.png
+   :width: 240
+   :alt: R45's final layout, signal metal M1 to M7
+
+The picture is R45's ``6_final.gds``, drawn by ``flow/layout_picture.py`` (signal metal M1 to
+M7).
+
+ECO stage
+---------
+
+The ECO stage stopped on the rebuilt base: the take's last gate, an ``AND5``, had two inputs
+within a gate of ``p5_sa_invalid`` (one driven by the flop itself, one through a ``NAND3``), where
+the stage expected one. The stage now takes the input that the flop drives (de7098c); any input
+of an AND gives the same function. The revision's chain was started again by hand with the
+recipe's commands (``make eco-finish eco-synth``, then ``signoff run signoff/ipse_eco.toml
+--record -j 12``) while the base's sign-off went on.
+
 Not run or not read yet
 -----------------------
 
-- The finish stage, the ECO revision's stages and both sign-off runs (with ``--record``) had not
-  ended when this part of the record was written; the own checks, views and pin order follow
-  them.
+- The ECO revision's stages and both sign-off runs (with ``--record``) had not ended when this
+  part of the record was written; the own checks, views and pin order follow them.
 - ``flow/slew.tcl`` was tried on one database (``5_eco4``) before the run used it.
