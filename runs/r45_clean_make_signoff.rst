@@ -109,6 +109,14 @@ of an AND gives the same function. The revision's chain was started again by han
 recipe's commands (``make eco-finish eco-synth``, then ``signoff run signoff/ipse_eco.toml
 --record -j 12``) while the base's sign-off went on.
 
+Base sign-off, first checks
+---------------------------
+
+``signoff run signoff/ipse.toml --record -j 3`` started at the finish stage's end. By 1,171 s its
+log (``build/signoff/ipse.log``) read PASS for lock, size, structure, placement, design, equiv,
+crossings, lvs, grid, electrical (13 items, slews among them), parasitics, corners and slack
+(42 of 42 items); the rest had not ended.
+
 Not run or not read yet
 -----------------------
 

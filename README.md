@@ -58,7 +58,9 @@ packets per 1,000 cycles and descriptors up to 12 cycles late (bench `bypass_mix
 signed off that earlier RTL, so **neither revision of the current RTL is signed off yet**. R45
 (`runs/r45_clean_make_signoff.rst`) is `make signoff` from synthesis on this RTL: every stage
 to the finish ran (after the last repair round, extracted: +8.4 ps of setup at SS, +1.2 ps of
-hold at FF, no route violation), and both sign-off runs had not ended when this was written.
+hold at FF, no route violation). The base's sign-off run had passed every check that had ended
+(slack 42 of 42 items among them) and the revision's ECO stage was routing when this was
+written; neither run has printed its verdict.
 What follows describes the earlier sign-offs.
 
 **Base, `ipse`, RTL of 3281fb7: signed off on R32.** `signoff run signoff/ipse.toml
@@ -141,7 +143,9 @@ CI is `.ci/run`, which runs `make ci` on a clean checkout.
 `signoff/pending` is empty. Open, in the order that matters:
 
 - Both sign-off runs of R45 (`runs/r45_clean_make_signoff.rst`, `make signoff` from synthesis
-  on the RTL of 6eb06c9) had not ended when this was written. Its stages repeat R44's to the
+  on the RTL of 6eb06c9) had not ended when this was written; the ECO stage first stopped on
+  the rebuilt base (the take's gate had two inputs from `p5_sa_invalid`) and was mended and
+  started again by hand. Its stages repeat R44's to the
   first repair round; after the second round's route the extraction read +8.4 ps of setup at SS
   and +1.2 ps of hold at FF with no route violation, and the new slew stage swapped the one
   driver left over the slew limit (324.7 ps against 320 ps) to SLVT. The tree's worst setup path
