@@ -107,7 +107,9 @@ within a gate of ``p5_sa_invalid`` (one driven by the flop itself, one through a
 the stage expected one. The stage now takes the input that the flop drives (de7098c); any input
 of an AND gives the same function. The revision's chain was started again by hand with the
 recipe's commands (``make eco-finish eco-synth``, then ``signoff run signoff/ipse_eco.toml
---record -j 12``) while the base's sign-off went on.
+--record -j 12``) while the base's sign-off went on. It added 38 cells, moved no old cell,
+rerouted with 0 violations, and read setup +8.3 ps at SS and hold +1.2 ps at FF after its route
+(``reports/seq_overflow.rpt``, and the same in the revision's ``reports/finish.rpt``).
 
 Base sign-off, first checks
 ---------------------------
