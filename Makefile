@@ -80,6 +80,32 @@ check-cases: $(BUILD)/3_place.odb
 	SCAN_DB=$(BUILD)/3_place.odb tests/cases/scan_shift_bad.sh
 	tests/cases/spef_merge_cases.sh
 
+# PORT REPORT
+# The port and crossing slacks of the integration notes, at SS and FF, on the
+# final database and the sign-off run's SPEFs (after make signoff), one corner
+# a session; port-report-bad shows the report failing on a SPEF with a loaded
+# net left out. PORT_BUILD and PORT_SIGNOFF name the revision's folders.
+PORT_BUILD ?= $(BUILD)
+PORT_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)
+
+.PHONY: port-report eco-port-report port-report-bad
+
+port-report: $(PORT_BUILD)/6_final.odb
+	@mkdir -p $(PORT_BUILD)/reports
+	for corner in slow:SS fast:FF; do \
+	  PORT_CORNER=$${corner%:*} PORT_DB=$(PORT_BUILD)/6_final.odb PORT_SPEF=$(PORT_SIGNOFF)/parasitics/$${corner#*:}.spef \
+	    PORT_REPORT=$(PORT_BUILD)/reports/port_report_$${corner%:*}.rpt \
+	    openroad -no_splash -exit scripts/port_report.tcl > $(PORT_BUILD)/reports/port_report_$${corner%:*}.log 2>&1 \
+	    || { tail -5 $(PORT_BUILD)/reports/port_report_$${corner%:*}.log; exit 1; }; \
+	  cat $(PORT_BUILD)/reports/port_report_$${corner%:*}.rpt; \
+	done
+
+eco-port-report: eco-finish
+	$(MAKE) --no-print-directory port-report PORT_BUILD=build/ipse_eco PORT_SIGNOFF=$(SIGNOFF_OUT)/$(DESIGN)_eco
+
+port-report-bad: $(FINAL)
+	PORT_DB=$(FINAL) PORT_SPEF=$(SIGNOFF_OUT)/$(DESIGN)/parasitics/FF.spef tests/cases/port_report_bad.sh
+
 # PIN ORDER
 # The pin order document for the neighbours, from the final database, and its
 # generator's run on a copy with known faults. PIN_DB and PIN_RUN name another

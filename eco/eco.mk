@@ -28,8 +28,8 @@ $(ECO_LOGS) $(ECO_STAMPS):
 
 define eco_stamp
 $(ECO_STAMPS)/$(1).sha: FORCE $(2) | $(ECO_STAMPS)
-	@{ echo "$(2) $(POLICY_WAYS)"; cat $(2); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(1): inputs changed"; fi
+	@tmp=$$$$(mktemp $$@.new.XXXXXX) && { echo "$(2) $(POLICY_WAYS)"; cat $(2); } | sha256sum > $$$$tmp && \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@ && echo "eco $(1): inputs changed"; fi
 endef
 $(eval $(call eco_stamp,src,$(ECO_SRC_IN)))
 $(eval $(call eco_stamp,synth,$(ECO_SYNTH_IN)))

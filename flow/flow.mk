@@ -53,11 +53,12 @@ finish: $(BUILD)/6_final.odb
 $(LOGS) $(STAMPS):
 	mkdir -p $@
 
-# Stamp of one stage: $(1) name, $(2) inputs
+# Stamp of one stage: $(1) name, $(2) inputs. The hash goes to a file of its
+# own first, so that two makes in one build folder do not share it.
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE $(2) | $(STAMPS)
-	@{ echo "$(2) $(POLICY_WAYS)"; cat $(2); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@tmp=$$$$(mktemp $$@.new.XXXXXX) && { echo "$(2) $(POLICY_WAYS)"; cat $(2); } | sha256sum > $$$$tmp && \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@ && echo "$(1): inputs changed"; fi
 endef
 $(eval $(call content_stamp,synth,$(SYNTH_IN)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_IN)))
