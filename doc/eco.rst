@@ -102,7 +102,8 @@ synthesized netlist.
      - QN of ``u_sa.p5_sa_invalid``, the old drivers of ``u_sa.reason[3:0]``, which move to new nets
    * - no tag for the stopping packet
      - 1 AND2
-     - the input of ``tag_take``'s last gate (an AND) that comes from ``p5_sa_invalid``
+     - the input of ``tag_take``'s last gate (an AND) that ``p5_sa_invalid`` drives, else the one
+       within a gate of it
 
 That is 38 cells, one of them a flop, against the 250 instances that the revision may add or move.
 No base cell is resized or swapped (``cells_resized`` 0). Synthesis forms ``tag_take`` from the
@@ -120,12 +121,14 @@ ps of setup.
 Status
 ------
 
-On R32's final database the stage added 38 cells with no old cell moved, judged 18.5 ps at the
-worst changed endpoint before routing, and routed with no violation (R40). The finish stage read
-+0.6 ps of setup at SS and +4.1 ps of hold at FF. ``signoff run signoff/ipse_eco.toml --record``
-on that database printed ``SIGNOFF PASS ipse_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``; ``runs/signoff.csv`` holds its figures. The revision
-was built on R32; ``make signoff`` builds it on the base that ``make`` rebuilds, which no run has
-reached yet.
+On R45's final database, which ``make`` built from synthesis, the stage added 38 cells with no old
+cell moved or resized, and rerouted with no violation; its finish stage read +8.3 ps of setup at
+SS and +1.2 ps of hold at FF. ``signoff run signoff/ipse_eco.toml --record`` on that database
+printed ``SIGNOFF PASS ipse_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+record``, with setup +8.3 ps at SS and hold +0.3 ps at SS and +0.9 ps at FF; ``runs/signoff.csv``
+holds its figures. On the rebuilt base the take's last gate had two inputs from
+``p5_sa_invalid``, one driven by the flop itself and one through a gate; the stage takes the one
+that the flop drives. The same stage on R32 (the earlier RTL) was R40.
 
 Layout
 ------

@@ -3,7 +3,7 @@ Hadar-IPSE integration notes
 
 ``ipse`` is one slice of the IPsec loop engine, delivered to the chip as a single flat ASAP7 block.
 Its outline is an L, a bounding box of 193.32 um by 386.64 um without the northeast quarter, where
-the cipher cluster sits. It contains 17 SRAM macros and about 84,000 placed cells, and it has two
+the cipher cluster sits. It contains 17 SRAM macros and about 79,000 placed cells, and it has two
 clocks, two resets and 16 scan chains. What the ports carry is given in the Hadar-IPSE interface
 note. The face, layer and position of every pin are given in the pin order (``doc/pin_order.rst``,
 generated from the final database), and we do not repeat them here. ``make views`` writes the
@@ -12,10 +12,9 @@ the SDC of each mode. The Liberty models carry no on-chip variation and only the
 clock-to-output arc of each output, so the parent applies its own derates and cannot judge hold
 on paths from the block's outputs with them (``runs/r42_views.rst``).
 
-There are two revisions with the same pins. The base is signed off on run R32. The ECO revision
-adds the sequence overflow exception to R32's database and is signed off on run R40. Measured
-figures sit in table columns headed by their run. R32's columns will be replaced by the figures of
-a base that ``make`` has rebuilt, once that base is signed off.
+There are two revisions with the same pins. The base is signed off on run R45, which ``make``
+built from synthesis. The ECO revision adds the sequence overflow exception to R45's database and
+is signed off on it (column "R45 ECO"). Measured figures sit in table columns headed by their run.
 
 Ports
 -----
@@ -53,23 +52,26 @@ Inside the block the two trees are balanced against each other, and we hold thei
 arrivals within 50 ps of each other (the AXI4-Lite setup uncertainty). An offset between the two
 pins adds to that difference and moves every crossing path. With the pins aligned, the tightest
 crossing check is the hold of ``axi_clk`` to ``clk`` at FF, so ``aclk`` must never reach its pin
-more than 10.3 ps before ``clk``. It may lag by at most 49.5 ps, because the difference at SS is
-already -0.5 ps (the crossing paths alone would allow 66.1 ps).
+more than 9.7 ps before ``clk``. It may lag by at most 18.6 ps, because the difference at SS is
+already -31.4 ps (the crossing paths alone would allow 32.8 ps, the hold of ``clk`` to
+``axi_clk`` at SS).
 
-=============================================  =====  =====================  =====================
-Figure (ps)                                    Limit  R32                    R40
-=============================================  =====  =====================  =====================
-``clk`` mean register arrival, SS / TT / FF           483.7 / 371.8 / 309.1  483.8 / 371.8 / 309.1
-``axi_clk`` mean register arrival                     485.0 / 357.4 / 282.2  485.0 / 357.4 / 282.2
-``clk`` minus ``axi_clk`` mean, SS / FF        50     -0.5 / 27.0            -0.5 / 27.0
-crossing hold, ``axi_clk`` to ``clk``, FF      0      10.3 (``u_csr.exec``)  10.3
-crossing hold, ``clk`` to ``axi_clk``, SS      0      66.1                   66.1
-crossing setup, ``clk`` to ``axi_clk``, SS     0      21.1                   21.0
-clock pin slew, TT                             60     55.4                   55.7
-=============================================  =====  =====================  =====================
+=============================================  =====  ==============================  =====================
+Figure (ps)                                    Limit  R45                             R45 ECO
+=============================================  =====  ==============================  =====================
+``clk`` mean register arrival, SS / TT / FF           431.9 / 330.9 / 275.5           431.9 / 330.9 / 275.5
+``axi_clk`` mean register arrival                     464.0 / 341.7 / 269.7           464.0 / 341.7 / 269.7
+``clk`` minus ``axi_clk`` mean, SS / FF        50     -31.4 / 5.8                     -31.4 / 5.9
+crossing hold, ``axi_clk`` to ``clk``, FF      0      9.7 (``u_csr.core_wdata[28]``)  9.7
+crossing hold, ``clk`` to ``axi_clk``, SS      0      32.8 (``u_csr.axi_rdata[5]``)   32.8
+crossing setup, ``clk`` to ``axi_clk``, SS     0      143.2                           143.0
+clock pin slew, TT                             60     32.5                            32.5
+=============================================  =====  ==============================  =====================
 
 The arrivals and the slew are the sign-off run's, the difference is ``scripts/clock_skew.tcl``'s on
-the sign-off SPEF, and the crossing margins come from our own STA run on the sign-off parasitics.
+the sign-off SPEF, and the crossing margins are those of ``make port-report`` and
+``make eco-port-report`` (``scripts/port_report.tcl``, register to register, one corner a session
+on the sign-off SPEF).
 
 Resets
 ------
@@ -144,37 +146,41 @@ AXI reset                  1,666        ``rst_axi_n`` to its synchronizer, no ho
 
 Delays are in ps. In ``shift`` the core's functional ports take 415 and the AXI4-Lite ports 830.
 ``scan_en`` and ``scan_mode`` are constants in both modes, so neither is timed as a path. The worst
-port slacks below (ps, setup at SS and hold at FF, the worst corners) come from our STA run on the
-sign-off parasitics and agree with the sign-off run's own worst paths.
+port slacks below (ps, setup at SS, hold the worse of SS and FF) come from ``make port-report`` and
+``make eco-port-report`` on the sign-off SPEFs. The worst of them equal the sign-off run's own
+worst paths: ``fwd_data[198]`` out at 9.7 ps of setup, ``rx_data[495]`` in at 0.9 ps of hold at
+FF, ``scan_in[15]`` at 1.4 ps of hold at SS (0.3 ps on the revision).
 
-=================  =========  ========  =========  ========  ============================================
-Ports              R32 setup  R32 hold  R40 setup  R40 hold  worst setup path in R32
-=================  =========  ========  =========  ========  ============================================
-``rx_*`` in        8.4        4.1       11.7       4.6       ``rx_data[435]`` to ``u_policy.p0_key[99]``
-``rx_ready``       90.9       65.4      82.1       64.9      from ``u_sa.p1_hold``
-``desc_*`` out     179.8      51.7      176.5      51.2      ``desc_data[214]``
-``desc_ready``     56.7       19.3      60.0       19.8      to ``u_sa.desc_data[103]``
-``cpl_*`` in       34.0       15.6      37.3       16.1      ``cpl_data[126]`` to ``u_reorder.intake_upper``
-``cpl_ready``      121.9      178.7     118.5      178.3     from the reset's port copy
-``fwd_*`` out      32.4       58.6      28.7       58.1      ``fwd_data[131]``
-``fwd_ready``      12.6       17.1      15.8       17.5      to ``u_outer.fwd_data[62]``
-``axi_*`` in       334.7      26.0      334.7      26.0      ``axi_awvalid``
-``axi_*`` out      470.9      44.4      470.9      44.4      ``axi_bvalid``
-``scan_in``        52.2       14.6      55.5       15.1
-``scan_out``       30.4       61.7      27.1       61.2      ``scan_out[15]``
-=================  =========  ========  =========  ========  ============================================
+=================  =========  ========  =========  ========  ================================================
+Ports              R45 setup  R45 hold  ECO setup  ECO hold  worst setup path in R45
+=================  =========  ========  =========  ========  ================================================
+``rx_*`` in        11.1       0.9       10.4       0.9       ``rx_data[433]`` to ``u_policy.g_store[2]``
+``rx_ready``       77.2       84.5      74.6       84.8      from ``u_sa.p1_hold``
+``desc_*`` out     161.7      59.7      163.0      59.7      ``desc_data[159]``
+``desc_ready``     46.9       17.4      45.6       17.3      to ``u_sa.desc_data[239]``
+``cpl_*`` in       135.0      11.8      133.8      11.5 SS   ``cpl_data[120]`` to ``u_reorder.intake_lower``
+``cpl_ready``      87.3       149.0     88.2       149.0     from the reset's port copy
+``fwd_*`` out      9.7        54.3      10.9       54.3      ``fwd_data[198]``
+``fwd_ready``      17.8       29.3      16.6       28.8      to ``u_outer.fwd_data[431]``
+``axi_*`` in       335.1      9.1       335.1      9.1       ``axi_awvalid``
+``axi_*`` out      480.9      45.4      480.9      45.4      ``axi_bvalid``, from the AXI reset's port copy
+``scan_in``        47.0       1.4 SS    45.7       0.3 SS    ``scan_in[0]``
+``scan_out``       35.9       64.1      37.2       64.2      ``scan_out[7]``
+=================  =========  ========  =========  ========  ================================================
+
+Hold figures are at FF unless marked SS.
 
 The budgets hold only at port registers that are clocked near the mean, so sign-off also checks
 that each of them (3,202 on ``clk``, 95 on ``axi_clk``) lies within 5% of the period of the mean.
 
-===============================================  =====  =====  =====
-Port registers, worst distance from the mean     Limit  R32    R40
-===============================================  =====  =====  =====
-``clk``, SS (``u_policy.p0_meta[49]``, early)    41.65  38.1   38.1
-``clk``, TT (``u_policy.p0_key[98]``, late)      41.65  33.1   33.1
-``clk``, FF (``u_outer.fwd_data[200]``, late)    41.65  38.9   38.9
-``axi_clk``, SS (``u_csr.req_wdata[19]``)        83.3   8.1    8.1
-===============================================  =====  =====  =====
+=======================================================  =====  =====  =======
+Port registers, worst distance from the mean             Limit  R45    R45 ECO
+=======================================================  =====  =====  =======
+``clk``, SS (``u_policy.g_store[3].entry[214]``, early)  41.65  38.0   38.1
+``clk``, TT (``u_outer.fwd_data[439]``, early)           41.65  24.9   24.9
+``clk``, FF (``u_csr.core_rdata[26]``, late)             41.65  23.9   23.9
+``axi_clk``, SS (``u_csr.req_wdata[13]``)                83.3   7.4    7.4
+=======================================================  =====  =====  =======
 
 Power
 -----
@@ -196,14 +202,14 @@ for the chip's lattice and the analysis must be run again.
 
 The plan's limit is 3% per rail (21 mV at 0.7 V) from the bumps to the cells. The package and the
 parent grid drop more on the way to the bumps, so the chip's IR budget must leave 3% per rail to this
-block. The analysis is static with ideal bumps and draws the sign-off power run (139.1 mW on the
-bench's workload at TT, 6.4 to 9.8 mW per SRAM on R32), above the 3 mW per SRAM that the limit
-assumes. The SRAM power rests on the kit's abstract model, so power and drop are estimates.
+block. The analysis is static with ideal bumps and draws the sign-off power run (139.5 mW on the
+bench's workload at TT on R45; 6.4 to 9.8 mW per SRAM, the Liberty's 3.4 to 6.8 mW and the 3 mW
+that the limits add to each), above the 3 mW per SRAM that the limit assumes. The SRAM power rests on the kit's abstract model, so power and drop are estimates.
 
 =========================================  =====  ================  ================
-Static drop                                Limit  R32               R40
+Static drop                                Limit  R45               R45 ECO
 =========================================  =====  ================  ================
-VDD (worst at ``u_reorder.u_cpl_seq``)     3%     1.82% (12.8 mV)   1.82% (12.8 mV)
+VDD (worst at ``u_reorder.u_cpl_seq``)     3%     1.83% (12.8 mV)   1.83% (12.8 mV)
 VSS (worst at ``u_reorder.u_cpl_info``)    3%     1.085% (7.6 mV)   1.085% (7.6 mV)
 feed points, VDD / VSS                            648 / 594         648 / 594
 =========================================  =====  ================  ================
@@ -218,7 +224,7 @@ is outside the block.
 Layer       Use over the block
 ==========  ====================================================================================
 M1 to M6    the block's signals, with the M1 and M2 rails
-M7          the block's signals (66.7 mm of wire on R32) and the supply straps, about 7% of the
+M7          the block's signals (126.9 mm of wire on R45) and the supply straps, about 7% of the
             tracks over the rows
 M8, M9      the supply mesh only, with no signal wire. The parent's grid meets it on M9 at the bumps
 ==========  ====================================================================================
@@ -237,13 +243,13 @@ final database. The SDCs constrain shift and functional operation only, so the c
 the transitions of ``scan_en`` are not timed.
 
 =========================================  ========================  ========================
-Chains                                     R32                       R40
+Chains                                     R45                       R45 ECO
 =========================================  ========================  ========================
 941 flops, inverting                       0 to 4, 6 to 9, 11 to 14  0 to 4, 6 to 9, 12 to 14
 942 flops, not inverting                   5, 10, 15                 5, 10, 11, 15
 lockup latches                             1 (chain 0)               1 (chain 0)
 shift through every chain, final netlist   pass                      pass
-``shift`` setup at SS / hold at FF         3.14 ns / 4.2 ps          3.14 ns / 4.6 ps
+``shift`` worst setup (SS) / hold          3.23 ns / 0.9 ps (FF)     3.23 ns / 0.3 ps (SS)
 =========================================  ========================  ========================
 
 The shift check is ``scripts/scan_shift.sh``, and the ``shift`` slacks are the sign-off run's.
@@ -251,8 +257,8 @@ The shift check is ``scripts/scan_shift.sh``, and the ``shift`` slacks are the s
 ECO revision
 ------------
 
-The revision is pin-compatible with the base. The sign-off check ``frozen`` compared R40 with R32
-and found no change to the ports, the pins, the pin order, the outline, the placement of the old
+The revision is pin-compatible with the base. The sign-off check ``frozen`` compared the revision
+with R45 and found no change to the ports, the pins, the pin order, the outline, the placement of the old
 cells or the clock tree. At the ports and registers (the sequence overflow ECO note has the detail):
 
 - An outbound packet of an SA with extended sequence numbers disabled, whose counter's low half is
@@ -263,6 +269,5 @@ cells or the clock tree. At the ports and registers (the sequence overflow ECO n
 - 38 cells are added and none is moved or resized. The one new flop, ``u_sa.p5_count_stop``, sits
   on the clock leaf of ``u_sa.p5_sa_invalid`` and just ahead of it in chain 11, which grows to 942
   flops and stops inverting, so the base's test patterns must be regenerated for the revision.
-- The port margins move by a few ps. Most of the move (3.3 ps at SS) comes from the register that
-  ``at_mean_arrival`` picks on the new database, not from the port paths. ``rx_ready`` loses
-  another 5.5 ps because its path starts at ``u_sa.p1_hold``, which the ECO loads.
+- The port margins move by 2.6 ps at most (``rx_ready``, whose path starts at ``u_sa.p1_hold``,
+  which the ECO loads), and the hold of ``scan_in[15]`` at SS by 1.1 ps, to 0.3 ps.

@@ -495,12 +495,13 @@ box is 193.32 um by 386.64 um (74,745 um2), at 51.99% utilization over the L.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of 3281fb7, the RTL of timing round 7, which runs R24 and R25 placed and R25
-took through routing; the git tag ``rtl-freeze`` marks the commit that declares it, whose RTL
-files equal 3281fb7's. Its floorplan (R25) measures ``W`` = 193.32 um, an
-L of 56,058.9 um2 inside a bounding box of 193.32 um by 386.64 um (74,745.2 um2), at 51.99%
-utilization over the L. That is the outline of record. A later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit and in the runs record.
+The RTL was frozen as of 3281fb7, the RTL of timing round 7; the git tag ``rtl-freeze`` marks the
+commit that declares it. The RTL of 6eb06c9 changes only the pass-1 hold, for the bench run
+``bypass_mix``, which fails on the frozen RTL (pass 1 held frames while both outputs were ready).
+Its floorplan (R45) measures ``W`` = 193.32 um, an L of 56,058.9 um2 inside a bounding box of
+193.32 um by 386.64 um (74,745.2 um2), at 52.02% utilization over the L. That is the outline of
+record. A later RTL change needs a reason from a report, a review finding or a failing test, named
+in its commit and in the runs record.
 
 The long side runs north to south because every macro is 84 um or less tall and 16.7 um wide with
 its pins on one vertical edge on M4. A box twice as wide as tall would give arms about 95 um tall

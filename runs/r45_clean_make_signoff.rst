@@ -1,5 +1,5 @@
 R45: make signoff from synthesis on the mended RTL
-=================================================
+==================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh checkout of 06087bd (RTL of 6eb06c9, flow of
 556473a, the Makefile's ``SIGNOFF_ARGS`` added) with an empty build folder, at 12 threads. The
@@ -58,7 +58,7 @@ the reroute.
 Of the 4,266 s, the reroute took 3,157 s and the two extractions 571 s.
 
 Second round (``eco4``, 3,313 s) and the swaps-only round (``eco5``, 349 s)
---------------------------------------------------------------------------
+---------------------------------------------------------------------------
 
 From ``reports/eco4.rpt`` and ``reports/eco5.rpt``:
 
@@ -111,17 +111,50 @@ recipe's commands (``make eco-finish eco-synth``, then ``signoff run signoff/ips
 rerouted with 0 violations, and read setup +8.3 ps at SS and hold +1.2 ps at FF after its route
 (``reports/seq_overflow.rpt``, and the same in the revision's ``reports/finish.rpt``).
 
-Base sign-off, first checks
----------------------------
+Sign-off
+--------
 
-``signoff run signoff/ipse.toml --record -j 3`` started at the finish stage's end. By 1,171 s its
-log (``build/signoff/ipse.log``) read PASS for lock, size, structure, placement, design, equiv,
-crossings, lvs, grid, electrical (13 items, slews among them), parasitics, corners and slack
-(42 of 42 items); the rest had not ended.
+The first sign-off runs (``--record -j 3`` for the base beside the ECO stage, ``--record -j 12``
+for the revision after it) ran in the run's own checkout and both printed ``SIGNOFF PASS``; that
+checkout and the ``runs/signoff.csv`` that they wrote were lost with the machine before they
+landed. The build folder survived, and both runs were made again in a checkout of d49c98f (which
+differs from de7098c only in the README, this record and its picture), on the same databases, side by side at ``-j 8`` and ``-j 6``, with ``--record``. Their figures equal
+the first runs' to the last digit (all 103 and 109 figures of ``report.json``).
 
-Not run or not read yet
------------------------
+.. code-block:: text
 
-- The ECO revision's stages and both sign-off runs (with ``--record``) had not ended when this
-  part of the record was written; the own checks, views and pin order follow them.
-- ``flow/slew.tcl`` was tried on one database (``5_eco4``) before the run used it.
+   SIGNOFF PASS ipse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     3,374 s; setup +8.4 ps SS, +85.8 TT, +107.2 FF; hold +1.4 ps SS, +6.2 TT, +0.9 FF
+     outputs +9.7 ps SS (fwd_data[198]); slew worst 318.7 ps SS (sram_clock_12/A, limit 320)
+     port registers 38.0 ps SS (limit 41.65); clock-pin slew 32.5 ps TT; IR VDD 1.83%, VSS 1.085%
+     DRC deck 258 rules clean; LVS clean; 0 route violations; gatesim 24 of 24; bench 16 of 16
+     coverage 99.54% lines, 99.03% branches; mutants 30 of 30, 18 of 20 control
+     power 139.5 mW (115.8 mW macros); cell area 12,466 um2; 79,002 placed cells
+   SIGNOFF PASS ipse_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     4,234 s; 38 instances added (at most 250); frozen 7 of 7 against R45
+     setup +8.3 ps SS; hold +0.3 ps SS (scan_in[15]), +0.9 ps FF; equivalence with the patched RTL
+
+Own checks, views and port report
+---------------------------------
+
+``make own-checks`` and ``make eco-own-checks`` passed: four-state check, scan shift (16 chains of
+941 or 942 flops, one lockup latch), SLVT share 4.26% (3,362 of 79,002; the revision 4.25%),
+floorplan and pin targets (52.02% at floorplan, W 193.32 um), clock skew between the domains
+(-31.4 ps at SS, 5.8 ps at FF; 5.9 ps on the revision).
+
+``make port-report`` and ``make eco-port-report`` (``scripts/port_report.tcl``, new with this
+record) gave the integration notes' port and crossing tables; ``make port-report-bad`` rejected
+a SPEF with one loaded net left out and a missing SPEF. With ``aclk`` 31.4 ps behind ``clk`` in
+the mean at SS, the pins may put ``aclk`` at most 18.6 ps behind ``clk`` (R32: 49.5 ps) and 9.7 ps
+ahead of it.
+
+Two ``make`` commands started at once in one build folder raced on the stage stamps' temporary
+file (``mv: cannot stat .../synth.sha.new``); no stamp changed, and the stamps now hash into a file
+of their own. The revision's port report ran again alone.
+
+``make views``, ``make eco-views``, ``make views-check`` and ``make eco-views-check`` built the
+hand-off views of both revisions and read them back at SS, TT and FF, one corner a session: pins of
+netlist, LEF and Liberty agree (795 inputs, 893 outputs), and the models' input arcs equal flat
+timing of the netlist and SPEF to 0.00 ps; output arcs are 2.5 to 17.1 ps later in the models
+(``fwd_data[72]`` at SS the most), as on R42. ``make pin-order PIN_RUN=R45`` regenerated
+``doc/pin_order.rst``: only its header line changed, so every pin stands where it stood on R32.

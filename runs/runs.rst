@@ -466,16 +466,18 @@ beside this file.
      -
      - ``r44_pass1_hold_rebuild.rst``
    * - R45
-     - 6eb06c9, flow of 556473a with the slew stage of 378a971 (make signoff from synthesis, 12
-       threads)
-     - the finish stage, then both sign-off runs (see the record). Repeats R44 to the first repair
+     - 6eb06c9, flow of 556473a with the slew stage of 378a971 and the ECO stage of de7098c (make
+       signoff from synthesis, 12 threads)
+     - the finish stage and both sign-off runs with ``--record``: SIGNOFF PASS for ``ipse`` and for
+       ``ipse_eco`` (the ECO stage on R45: 38 cells, none moved). Repeats R44 to the first repair
        round; after it -20.5 ps of setup at SS and +0.9 ps of hold at FF, extracted; after the
-       second round +8.4 ps and +1.2 ps with 0 route violations
+       second round +8.4 ps and +1.2 ps with 0 route violations; sign-off +8.4 ps at SS and +0.9 ps
+       at FF (revision +8.3 ps and +0.3 ps at SS)
      - -58.9 (placed), -47.4 (tree), -39.6 (route stage, after its repairs), -20.5 (first round,
        extracted), +8.4 (second round, extracted)
      - -4.08 (placed), -2.31 (tree), -0.16 (first round), 0.0 (second round)
-     - +4.0 (tree), +0.9 (first round), +1.2 (second round and slew stage)
+     - +4.0 (tree), +0.9 (first round), +1.2 (second round and slew stage), +0.9 (sign-off, FF)
      - none at global route
-     - 0 after each repair round
-     -
+     - 0 after each repair round; DRC deck clean
+     - 12,466
      - ``r45_clean_make_signoff.rst``
