@@ -158,3 +158,18 @@ netlist, LEF and Liberty agree (795 inputs, 893 outputs), and the models' input 
 timing of the netlist and SPEF to 0.00 ps; output arcs are 2.5 to 17.1 ps later in the models
 (``fwd_data[72]`` at SS the most), as on R42. ``make pin-order PIN_RUN=R45`` regenerated
 ``doc/pin_order.rst``: only its header line changed, so every pin stands where it stood on R32.
+
+Release runs
+------------
+
+``signoff run signoff/ipse.toml --release -j 6`` and ``signoff run signoff/ipse_eco.toml --release
+-j 6``, side by side in a checkout of 863104a on the same databases, printed:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ipse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ipse_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+They took 4,336 s and 4,431 s, drc the last check in both.

@@ -86,6 +86,14 @@ commands (`make eco-finish eco-synth`, then the sign-off run). The sign-off runs
 `-j 6`, on the databases that make had built. The own checks (`make own-checks`,
 `make eco-own-checks`) passed on both final databases.
 
+**Release 1.0.** `signoff run signoff/ipse.toml --release` and `signoff run
+signoff/ipse_eco.toml --release` on R45's databases printed `SIGNOFF PASS ipse: 29 passed`
+(frozen, antenna, rebuilt, levels, faults not applicable) and `SIGNOFF PASS ipse_eco: 30 passed`
+(antenna, rebuilt, levels, faults not applicable), with every figure within its bar of
+`runs/signoff.csv` (record, 20 and 21 items). Release 1.0 is the commit that says so here: the
+RTL of 6eb06c9, the stage scripts, constraints and sign-off files of de7098c (863104a changed only
+how make writes its stamps and added the port report), R45's layout of both revisions.
+
 Scripts that this layout does not need stay in the tree outside make and CI: `flow/reroute.tcl`
 (a hand step that reroutes named nets on a routed database; R30 ran it at d8c0c33). The earlier
 layouts ran with the flow of their commits: R32's repair rounds at bf0f2b3 and R40's ECO stage at
