@@ -10,14 +10,15 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci signoff function-ci
 
 # CI
-# Function checks on the sources of both revisions, then the flow through
-# global placement with its own checks, the early sign-off on the placed
-# database and the floorplan and scan targets.
+# Function checks on the sources of both revisions and the bench's bank
+# preference check on its bad input, then the flow through global placement
+# with its own checks, the early sign-off on the placed database and the
+# floorplan and scan targets.
 function-ci: eco-src
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_eco
 
-ci: function-ci place check-floorplan signoff-early scan-shift-placed check-cases
+ci: function-ci bench-bad place check-floorplan signoff-early scan-shift-placed check-cases
 
 # SIGN-OFF
 # Every level from a clean build to GDS, the ECO revision included, then

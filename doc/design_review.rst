@@ -131,7 +131,8 @@ Second reading
      - The bank preference in the round-robin pop could starve a ready queue without end.
      - medium
      - When the preference skips a ready queue, the pointer stays on it.
-     - ``queues``: fairness case on queues 0, 1 and 4
+     - ``queues``: fairness case on queues 0, 1 and 4; in every run, a pop in the bank of the pop
+       before while an outbound head of another bank was ready fails (``make bench-bad``)
    * - S5
      - Changing TTL or DSCP made every stored checksum constant wrong.
      - medium

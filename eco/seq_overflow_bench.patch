@@ -33,7 +33,7 @@ diff -ru a/model/ipse_model.sv b/model/ipse_model.sv
 diff -ru a/tb/ipse_tb.sv b/tb/ipse_tb.sv
 --- a/tb/ipse_tb.sv
 +++ b/tb/ipse_tb.sv
-@@ -554,9 +554,9 @@
+@@ -565,9 +565,9 @@
      finished = 1'b1;
      $display("run %s: %0d packets accepted, %0d descriptors, %0d normal beats, %0d pass-1 checks", test_name, sent,
               descriptors_seen, fwd_normal_count, processed1);
@@ -46,7 +46,7 @@ diff -ru a/tb/ipse_tb.sv b/tb/ipse_tb.sv
      $display("%0d table writes were placed among packets by what the packets showed, %0d of 128 tags used",
               placed_by_packets, tags_used());
      $display("pass 1: %0d descriptors checked, %0d over their budget, slowest %0d cycles; %0d held frames with a cause, %0d without",
-@@ -1898,7 +1898,7 @@
+@@ -1966,7 +1966,7 @@
        fail($sformatf("forwarding beat %h while the core recovers from a reset", meta));
        return;
      end
@@ -55,7 +55,7 @@ diff -ru a/tb/ipse_tb.sv b/tb/ipse_tb.sv
        count_event(EVENT_CPL_DROPPED + int'(meta[3:0]));
      end
      reason_seen[meta[3:0]] = reason_seen[meta[3:0]] + 1;
-@@ -3411,6 +3411,7 @@
+@@ -3481,6 +3481,7 @@
      wait_edges(1);
      if (test_name == "replay") begin
        test_replay();
@@ -66,7 +66,7 @@ diff -ru a/tb/ipse_tb.sv b/tb/ipse_tb.sv
 diff -ru a/tb/ipse_tb_tests.svh b/tb/ipse_tb_tests.svh
 --- a/tb/ipse_tb_tests.svh
 +++ b/tb/ipse_tb_tests.svh
-@@ -875,17 +875,54 @@
+@@ -884,17 +884,54 @@
      end
    endtask
  
@@ -122,7 +122,7 @@ diff -ru a/tb/ipse_tb_tests.svh b/tb/ipse_tb_tests.svh
  
      // EDGES OF THE WINDOW
      probe(20, 32'd1000, 1'b1);
-@@ -992,15 +1029,43 @@
+@@ -1001,15 +1038,43 @@
      check_word(TABLE_SEQ_IN, 61);
      default_modes();
  
@@ -171,7 +171,7 @@ diff -ru a/tb/ipse_tb_tests.svh b/tb/ipse_tb_tests.svh
      table_write_word(TABLE_SEQ_OUT, 22, 0, {64'hFFFF_FFFF_FFFF_FFFF, 64'b0});
      table_write_word(TABLE_SEQ_OUT, 23, 0, {64'hFFFF_FFFF_FFFF_FFFE, 64'b0});
      /*verilator unroll_disable*/
-@@ -1009,6 +1074,8 @@
+@@ -1018,6 +1083,8 @@
        void'(push_outbound(23, 1'b1));
      end
      drain();
@@ -180,7 +180,7 @@ diff -ru a/tb/ipse_tb_tests.svh b/tb/ipse_tb_tests.svh
      check_sa_words(22);
      check_sa_words(23);
      check_sa_words(20);
-@@ -2032,3 +2099,112 @@
+@@ -2041,3 +2108,112 @@
      check_sa_words(5);
      check_sa_words(130);
    endtask

@@ -4,7 +4,7 @@ BENCH_PERIOD_NS ?= 0.833
 BENCH_RTL = $(wildcard rtl/*.sv) $(wildcard macros/*.sv)
 BENCH_FILES = model/ipse_model.sv tb/ipse_tb.sv
 
-.PHONY: bench xcheck
+.PHONY: bench bench-bad xcheck
 
 # BENCH
 # One Verilator build, then every run that design.json lists, with the period last as sign-off
@@ -37,3 +37,9 @@ bench: $(BENCH_DIR)/ipse_tb
 # FOUR-STATE CHECK
 xcheck:
 	OUT_DIR=build/xcheck tb/run_xcheck.sh
+
+# BAD INPUT
+# The bank preference check must fail the queues run on the reorder unit with
+# its last-pop bank lagging one pop.
+bench-bad:
+	BENCH_BAD_WORK=$(BENCH_DIR)_bad BENCH_THREADS=$(BENCH_THREADS) tests/cases/bench_bank_bad.sh

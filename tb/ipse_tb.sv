@@ -432,6 +432,17 @@ module ipse_tb;
   int          fair_wait [0:2];
   int          fair_worst;
 
+  // BANK PREFERENCE
+  // The architecture pops a ready head of a bank other than that of the last
+  // pop when there is one. Of two pass-2 beats two edges apart, the bench
+  // knows what queue each popped and which other heads were ready.
+  longint      bank_prev_edge;
+  int          bank_prev_queue;
+  longint      bank_queue_edge [0:31];
+  longint      last_pass1_beat;
+  int          bank_chances;
+  int          bank_same;
+
   // PREVIOUS EDGE
   logic         prev_desc_valid;
   logic         prev_desc_ready;
@@ -561,6 +572,8 @@ module ipse_tb;
              placed_by_packets, tags_used());
     $display("pass 1: %0d descriptors checked, %0d over their budget, slowest %0d cycles; %0d held frames with a cause, %0d without",
              checked_pass1, late_pass1, slowest_pass1, held_caused, held_uncaused);
+    $display("bank preference: %0d back-to-back pops with a ready head in another bank than the pop before, %0d back-to-back pops in one bank",
+             bank_chances, bank_same);
     $display("FIGURE cycles %0d", edge_number);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -756,6 +769,14 @@ module ipse_tb;
     meas_fwd_end = 0;
     fair_on = 1'b0;
     fair_worst = 0;
+    bank_prev_edge = -100;
+    bank_prev_queue = 0;
+    for (int q = 0; q < 32; q++) begin
+      bank_queue_edge[q] = -100;
+    end
+    last_pass1_beat = -100;
+    bank_chances = 0;
+    bank_same = 0;
     for (int i = 0; i < 3; i++) begin
       fair_queue[i] = 0;
       fair_wait[i] = 0;
@@ -1883,6 +1904,53 @@ module ipse_tb;
     end
   endfunction
 
+  // A head counts as ready at the pop of the beat at edge f when its completion was taken by edge
+  // f - 10 and its queue's last beat left by edge f - 4. The pop comes 5 edges before its beat, a
+  // completion taken at the edge before that edge makes the head ready, and the head after a pop is
+  // ready two pops on, so each bound keeps an edge or more in hand. Inbound heads also need room in
+  // their sequence bank, which the ports do not show, so only outbound heads are counted.
+  function automatic logic bank_head_ready(input int q, input longint f);
+    int unsigned other;
+    int s;
+    for (int unsigned position = oq_head[q]; position != oq_tail[q]; position++) begin
+      other = oq_packet[q*256 + (position % 256)];
+      s = slot(other);
+      if (!pk_obs2[s]) begin
+        return !pk_desc[s][246] && pk_cpl[s] && pk_cpl_edge[s] <= f - 10 && bank_queue_edge[q] <= f - 4;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Beats two edges apart come from pops two edges apart when the output was ready, no table
+  // access of pass 2 (which pops too) and no pass-1 beat came between, and the core ran.
+  function automatic void bank_step(input int q);
+    logic chance;
+    if (edge_number - bank_prev_edge == 2 && last_fwd_ready_low < edge_number - 12 && last_p2_busy < edge_number - 12
+        && last_not_running < edge_number - 12 && last_pass1_beat < edge_number - 12) begin
+      chance = 1'b0;
+      /*verilator unroll_disable*/
+      for (int other = 0; other < 32; other++) begin
+        if (other % 4 != bank_prev_queue % 4 && bank_head_ready(other, edge_number)) begin
+          chance = 1'b1;
+        end
+      end
+      if (q % 4 == bank_prev_queue % 4) begin
+        bank_same = bank_same + 1;
+      end
+      if (chance) begin
+        bank_chances = bank_chances + 1;
+        if (q % 4 == bank_prev_queue % 4) begin
+          fail($sformatf("the beat at edge %0d popped queue %0d after queue %0d, of the same bank, with a ready head in another bank",
+                         edge_number, q, bank_prev_queue));
+        end
+      end
+    end
+    bank_prev_edge = edge_number;
+    bank_prev_queue = q;
+    bank_queue_edge[q] = edge_number;
+  endfunction
+
   function automatic void observe_forward();
     logic [63:0] meta;
     logic [511:0] data;
@@ -1911,6 +1979,7 @@ module ipse_tb;
         fail($sformatf("pass-1 beat of packet %0d after that of packet %0d", number, last_beat_packet));
       end
       last_beat_packet = number;
+      last_pass1_beat = edge_number;
       pk_out[s] = OUT_BEAT;
       pk_out_edge[s] = edge_number;
       pass1_left(s);
@@ -1990,6 +2059,7 @@ module ipse_tb;
     if (fair_on) begin
       fairness_step(q);
     end
+    bank_step(q);
     if (pk_p2_state[s] == 2'd1) begin
       compare_pass2(number);
     end

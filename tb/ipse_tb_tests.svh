@@ -398,6 +398,7 @@
   // R10 SAs 5, 37 and 69 share queue 5; S4 head select over queues 0 and 4 (bank 0) and 1
   task automatic test_queues();
     int unsigned last;
+    int chances_before;
     start_block(8, 8);
     configure_sa(5, 1'b0, 1'b1, {64'h0000_0000_FFFF_FF00, 64'b0});
     configure_sa(37, 1'b0, 1'b0, '0);
@@ -455,12 +456,20 @@
     end
     fair_worst = 0;
     fair_on = 1'b1;
+    chances_before = bank_chances;
     sa_hold[0] = 1'b0;
     sa_hold[4] = 1'b0;
     sa_hold[1] = 1'b0;
     drain();
     fair_on = 1'b0;
     $display("queues: longest wait of a ready queue %0d pops", fair_worst);
+    // Queues 0 and 4 share bank 0 and queue 1 is alone in bank 1, so after every pop in bank 0 the
+    // ready head of queue 1 is owed the next pop
+    $display("queues: %0d pops with a ready head in another bank than the pop before", bank_chances - chances_before);
+    if (bank_chances - chances_before < 40) begin
+      fail($sformatf("only %0d pops of the three queues had a ready head in another bank, not 40 or more",
+                     bank_chances - chances_before));
+    end
     check_counters();
     check_all_sas();
     check_sa_words(0);
